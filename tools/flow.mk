@@ -238,3 +238,88 @@ ci-equivalence equivalence-tile: $(TILE_RESULTS)/3_3_place_gp.odb
 	for stage in $(TILE_EQ)/inputs/stages/*.v; do cat $(TILE_EQ)/inputs/reference.v.boxes >> $$stage; done
 	PLATFORM_DIR=$(PLATFORM_DIR) tclsh tools/eqcheck_job.tcl txc_tile $(TILE_EQ) > $(TILE_EQ)/job.yaml
 	cd $(TILE_EQ) && $(EQCHECK) --config job.yaml 2>&1 | tee eqcheck.log
+
+# second revision: synthesis of the patched copy for the equivalence check, and the edit scripts on each
+# level's routed database, written as the variant eco
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+TILE_ECO_SYNTH := $(BUILD)/eco/txc_tile/synth
+TOP_ECO_SYNTH := $(BUILD)/eco/perak_txc/synth
+TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/txc_tile/eco
+TILE_ECO_LOGS := $(TILE_WORK)/logs/asap7/txc_tile/eco
+TILE_ECO_VIEWS := $(TILE_WORK)/eco_views
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/perak_txc/eco
+TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/perak_txc/eco
+TOP_ECO_VIEWS := $(TOP_WORK)/eco_views
+
+$(TILE_ECO_SYNTH)/txc_tile.v: $(ECO_SRC)/applied constraints/txc_tile.func.sdc tools/synth.tcl $(TILE_SYNTH)/parameters
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) $(GATESYN) tools/synth.tcl txc_tile $(TILE_ECO_SYNTH) \
+	  constraints/txc_tile.func.sdc $(TILE_PARAMETERS) -- $(ECO_RTL_FILES) 2>&1 | tee $(TILE_ECO_SYNTH)/synth.log
+
+$(TOP_ECO_SYNTH)/perak_txc.v: $(ECO_SRC)/applied constraints/perak_txc.func.sdc tools/synth.tcl $(TILE_ECO_VIEWS)/txc_tile_slow.lib
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(NUM_CORES) TILE_LIB=$(TILE_ECO_VIEWS)/txc_tile_slow.lib \
+	  $(GATESYN) tools/synth.tcl perak_txc $(TOP_ECO_SYNTH) constraints/perak_txc.func.sdc -- $(ECO_RTL_FILES) 2>&1 | tee $(TOP_ECO_SYNTH)/synth.log
+
+synth-tile-eco: $(TILE_ECO_SYNTH)/txc_tile.v
+synth-top-eco: $(TOP_ECO_SYNTH)/perak_txc.v
+
+# tile: edits, placement of the new cells and their routes on the signed-off layout, then the stock finish
+ORFS_TILE_ECO = $(ORFS_TILE) FLOW_VARIANT=eco
+
+$(TILE_ECO_RESULTS)/5_route.odb: $(TILE_RESULTS)/6_final.odb flow/txc_tile/eco.tcl flow/common/eco_edit.tcl flow/common/constraints.tcl
+	rm -rf $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS) && mkdir -p $(TILE_ECO_RESULTS) $(TILE_ECO_LOGS)
+	cp $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/5_route.sdc
+	$(ORFS_TILE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/txc_tile/eco.tcl ECO_START=$< RUN_LOG_NAME_STEM=5_eco
+
+finish-tile-eco: $(TILE_ECO_RESULTS)/6_final.odb
+
+$(TILE_ECO_RESULTS)/6_final.odb: $(TILE_ECO_RESULTS)/5_route.odb
+	$(ORFS_TILE_ECO) do-finish do-gds
+	$(call report_stage,$(TILE_ECO_RESULTS),$(TILE_ECO_LOGS),6_final,$(ORFS_TILE_ECO),$(TILE_SDC) constraints/txc_tile.shift.sdc)
+	cp $(TILE_ECO_RESULTS)/6_final.def $(TILE_WORK)/eco_final.def
+	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_WORK)/eco_final.gds
+
+views-tile-eco: $(TILE_ECO_VIEWS)/txc_tile_slow.lib
+
+$(TILE_ECO_VIEWS)/txc_tile_slow.lib: $(TILE_ECO_RESULTS)/6_final.odb
+	for corner in typical fast slow; do \
+	  $(ORFS_TILE_ECO) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(TILE_SDC) VIEWS_DIR=$(TILE_ECO_VIEWS) || exit 1; \
+	done
+	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_ECO_VIEWS)/txc_tile.gds
+	cp $(TILE_ECO_RESULTS)/6_final.v $(TILE_ECO_VIEWS)/txc_tile.v
+	cp $(TILE_ECO_RESULTS)/6_final.spef $(TILE_ECO_VIEWS)/txc_tile.spef
+	cp $(TILE_SDC) constraints/txc_tile.shift.sdc $(TILE_ECO_VIEWS)/
+
+# top: the same on the top's layout, with the second revision's tile views
+ORFS_TOP_ECO = $(ORFS_TOP) FLOW_VARIANT=eco TILE_VIEWS=$(TILE_ECO_VIEWS)
+
+$(TOP_ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb $(TILE_ECO_VIEWS)/txc_tile_slow.lib flow/perak_txc/eco.tcl flow/common/eco_edit.tcl flow/common/constraints.tcl
+	rm -rf $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS) && mkdir -p $(TOP_ECO_RESULTS) $(TOP_ECO_LOGS)
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
+	$(ORFS_TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/perak_txc/eco.tcl ECO_START=$(TOP_RESULTS)/6_final.odb RUN_LOG_NAME_STEM=5_eco
+
+finish-top-eco: $(TOP_ECO_RESULTS)/6_final.odb
+
+$(TOP_ECO_RESULTS)/6_final.odb: $(TOP_ECO_RESULTS)/5_route.odb
+	$(ORFS_TOP_ECO) do-finish do-gds
+	$(call report_stage,$(TOP_ECO_RESULTS),$(TOP_ECO_LOGS),6_final,$(ORFS_TOP_ECO),$(TOP_SDC) constraints/perak_txc.shift.sdc)
+	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_WORK)/eco_final.def
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/eco_final.gds
+
+views-top-eco: $(TOP_ECO_VIEWS)/perak_txc_slow.lib
+
+$(TOP_ECO_VIEWS)/perak_txc_slow.lib: $(TOP_ECO_RESULTS)/6_final.odb
+	for corner in typical fast slow; do \
+	  $(ORFS_TOP_ECO) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	    VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(TOP_SDC) VIEWS_DIR=$(TOP_ECO_VIEWS) || exit 1; \
+	done
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_VIEWS)/perak_txc.gds
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_VIEWS)/perak_txc.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_ECO_VIEWS)/perak_txc.spef
+	cp $(TOP_SDC) constraints/perak_txc.shift.sdc $(TOP_ECO_VIEWS)/
+
+handoff-eco: views-tile-eco views-top-eco synth-tile-eco synth-top-eco
+
+.PHONY: synth-tile-eco synth-top-eco finish-tile-eco views-tile-eco finish-top-eco views-top-eco handoff-eco
