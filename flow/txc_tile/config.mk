@@ -58,3 +58,9 @@ export HOLD_SLACK_MARGIN = 20
 # routing
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_route.tcl
 export ROUTED_HOLD_MARGIN = 10
+
+# second revision
+# Setup is repaired to the flow's margin, because the overrun rule reaches the flag flops late. Hold is
+# repaired only where the change breaks it, since the signed-off layout holds every path at its margin.
+export ECO_SETUP_MARGIN = 10
+export ECO_HOLD_MARGIN = 0
