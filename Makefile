@@ -11,7 +11,7 @@ CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 RTL_PKG := rtl/txc_pkg.sv
 RTL_FILES := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*.sv rtl/sram/*.sv)))
 
-.PHONY: all rtl sim model synth place signoff ci clean
+.PHONY: all rtl sim model synth place signoff eco-designs ci clean
 
 all: rtl sim
 
@@ -22,6 +22,10 @@ rtl:
 	  --top-module perak_txc rtl/lint.vlt $(CELL_MODELS) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/perak_txc.log
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SPECIFYIGN \
 	  --top-module txc_tile rtl/lint.vlt $(CELL_MODELS) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/txc_tile.log
+
+# second revision: the patches of eco/ are applied to a copy of the sources
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_SRC := $(BUILD)/eco/src
 
 -include tb/sim.mk
 -include tools/sim.mk
@@ -35,7 +39,7 @@ clean:
 	rm -rf $(BUILD)/*
 
 # continuous integration: each step is counted, and every step runs even after a failure
-CI_STEPS ?= ci-function ci-flow ci-equivalence ci-early ci-floorplan
+CI_STEPS ?= ci-function ci-tests ci-flow ci-equivalence ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -55,13 +59,39 @@ ci-function:
 	signoff run signoff/txc_tile.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_txc_tile
 	signoff run signoff/perak_txc.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_perak_txc
 
-# sign-off of both levels from the layouts, with the project's own checks
-signoff: handoff
-	signoff run signoff/txc_tile.toml --out $(BUILD)/signoff/txc_tile
-	signoff run signoff/perak_txc.toml --out $(BUILD)/signoff/perak_txc
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv model/*.sv)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+# design descriptions of the second revision, with the patched sources
+ECO_DESIGNS := $(BUILD)/eco/designs/txc_tile.json $(BUILD)/eco/designs/perak_txc.json
+
+$(BUILD)/eco/designs/%.json: designs/%.json signoff/eco_design.py $(ECO_SRC)/applied
+	mkdir -p $(@D)
+	python3 signoff/eco_design.py $* $(ECO_SRC) $@
+
+eco-designs: $(ECO_DESIGNS)
+
+# directed tests of the review cases, outside the sign-off bench
+ci-tests: test-review
+
+# sign-off of both levels and both revisions from the layouts, with the project's own checks
+SIGNOFF_RUN = signoff run signoff/$(1).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(1)
+
+signoff: handoff handoff-eco eco-designs
+	$(call SIGNOFF_RUN,txc_tile)
+	$(call SIGNOFF_RUN,perak_txc)
+	$(call SIGNOFF_RUN,txc_tile-eco)
+	$(call SIGNOFF_RUN,perak_txc-eco)
 	$(MAKE) --no-print-directory checks LEVEL=txc_tile
 	$(MAKE) --no-print-directory checks LEVEL=perak_txc
 	$(MAKE) --no-print-directory check-ir-top
+	$(MAKE) --no-print-directory checks LEVEL=txc_tile REVISION=eco
+	$(MAKE) --no-print-directory checks LEVEL=perak_txc REVISION=eco
+	$(MAKE) --no-print-directory check-ir-top REVISION=eco
+	$(MAKE) --no-print-directory check-eco
 
 synth: synth-tile synth-top
 place: place-tile place-top

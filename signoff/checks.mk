@@ -5,7 +5,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 SIGNOFF_DIR ?= $(BUILD)/signoff
 CHECK_OUT = $(CHECKS_DIR)/$(LEVEL)$(revision_suffix)
 
-.PHONY: checks check-flat-timing check-advance-loop check-scan-shift check-targets check-ir-top
+.PHONY: checks check-flat-timing check-advance-loop check-scan-shift check-targets check-ir-top check-eco
 
 checks: check-flat-timing check-advance-loop check-scan-shift check-targets
 
@@ -99,3 +99,13 @@ IR_TOP_LIMIT_PCT ?= 2.0
 
 check-ir-top:
 	python3 signoff/ir_top_cells.py $(SIGNOFF_DIR)/perak_txc$(revision_suffix)/ir $(IR_SUPPLY_VOLTS) $(IR_TOP_LIMIT_PCT) u_tile_
+
+# the second revision's gates and flops against its budget, every tile instance counted
+TILE_COUNT := 8
+
+check-eco:
+	mkdir -p $(CHECKS_DIR)
+	python3 signoff/eco_budget.py $(TILE_COUNT) \
+	  $(BUILD)/txc_tile/results/asap7/txc_tile/base/6_final.def $(BUILD)/txc_tile/results/asap7/txc_tile/eco/6_final.def \
+	  $(BUILD)/perak_txc/results/asap7/perak_txc/base/6_final.def $(BUILD)/perak_txc/results/asap7/perak_txc/eco/6_final.def \
+	  | tee $(CHECKS_DIR)/eco_budget.txt

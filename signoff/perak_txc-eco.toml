@@ -1,0 +1,28 @@
+include = ["signoff/perak_txc.limits.toml", "signoff/perak_txc.common.toml"]
+name = "perak_txc-eco"
+design = "$build/eco/designs/perak_txc.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/eco/perak_txc/synth/perak_txc.v"
+def = "$build/perak_txc/results/asap7/perak_txc/eco/6_final.def"
+gds = "$build/perak_txc/results/asap7/perak_txc/eco/6_final.gds"
+
+[[macro]]
+name = "txc_tile"
+lef = "$build/txc_tile/eco_views/txc_tile.lef"
+gds = "$build/txc_tile/eco_views/txc_tile.gds"
+lib = { slow = "$build/txc_tile/eco_views/txc_tile_slow.lib", typical = "$build/txc_tile/eco_views/txc_tile_typical.lib", fast = "$build/txc_tile/eco_views/txc_tile_fast.lib" }
+
+[frozen]
+start = "$build/perak_txc/results/asap7/perak_txc/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the second revision edits the signed-off layout, so every start cell, pin and the clock tree stay where they are"
+
+# at most 1% of the base layout's 44,982 cells added or moved
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 449

@@ -1,0 +1,22 @@
+include = ["signoff/txc_tile.limits.toml", "signoff/txc_tile.common.toml"]
+name = "txc_tile-eco"
+design = "$build/eco/designs/txc_tile.json"
+
+[vars]
+build = "build"
+
+[files]
+synth = "$build/eco/txc_tile/synth/txc_tile.v"
+def = "$build/txc_tile/results/asap7/txc_tile/eco/6_final.def"
+gds = "$build/txc_tile/results/asap7/txc_tile/eco/6_final.gds"
+
+[frozen]
+start = "$build/txc_tile/results/asap7/txc_tile/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+reason = "the second revision edits the signed-off layout, so every start cell, pin and the clock tree stay where they are"
+
+# at most 1% of the base layout's 18,305 cells added or moved
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 183
