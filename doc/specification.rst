@@ -196,12 +196,15 @@ It then arms all 32 lanes in one cycle.
 The bus flags pass its input register first, so a marker flag on the bus in cycle ``b`` puts the earliest ``cfg_arm`` in cycle ``b + SKEW_WINDOW + 3``.
 Because the arm normally falls in the gap between two periods' markers, every lane sets its slip, and its buffer captures the word address (entry and half) of its marker, in the same marker period.
 When the last lane has captured within ``SKEW_WINDOW`` cycles of the first, the read control starts every lane with its read pointer at its captured word address.
-Otherwise it counts a failed alignment and arms again at the next gap.
+Otherwise the attempt ends ``SKEW_WINDOW`` cycles after its first capture, without waiting for the missing lanes' markers.
+The read control then counts a failed alignment, drops the captures and arms again at the next gap.
 ``SKEW_WINDOW`` (reset 192 words, 180 ns) must stay below ``P / 50 - 16`` words, so that the gap exists.
 
-The quiet count looks only backwards, so an arm can also fall just after the first marker of a group, for example when the last lane locks as the group begins.
-Lanes that have already passed their marker then capture the next one, a period later, and the window check fails.
-Correct alignment therefore rests on the window check, which holds while ``SKEW_WINDOW`` stays below half a period, as the rule above ensures.
+The quiet count looks only backwards, so an arm can also fall just after the first markers of a group.
+That happens when the lanes whose markers have passed were still unlocked, because the marker on which a lane locks is not flagged on the bus, for example when those lanes lock last and on that very marker.
+Those lanes then capture their next marker, a period later, and the attempt ends ``SKEW_WINDOW`` cycles after the first capture.
+The next arm falls in the following gap and succeeds, so ALIGNED is 1 within two marker periods of the first cycle in which every lane is locked and the lane map is valid, and within two periods of a realign command.
+Correct alignment rests on the window check, which holds while ``SKEW_WINDOW`` stays below half a period, as the rule above ensures.
 
 Flags from before the new slip are ignored for three cycles after an arm.
 With ``cfg_arm`` in cycle ``A``, each buffer passes over marker flags that reach its select register in cycles ``A + 2`` to ``A + 4``, because its lock produced them before it set its slip.
@@ -281,14 +284,37 @@ Second revision
 ~~~~~~~~~~~~~~~
 
 The second revision changes only the handling of an overrun after the start.
-The overrunning lane's tile forces its advance flags low for the cycle of the overrun, so that every copy of the advance is 0 in that same cycle, and the top then realigns all 32 lanes as for a realign command.
+The advance holds in the write cycle of the overrun and in every cycle after it until the realign reaches the tiles, and the top realigns all 32 lanes as for a realign command.
 The OVERRUN event and OVERRUN_TILES are set as in the base revision.
 Everything else, the registers included, is the same in both revisions.
 
-The tile predicts the overrun from its write pipeline, which knows every write two cycles before it reaches the SRAM, and forces the flags at the D input of its flag flops.
-The prediction is judged as if the current cycle holds, so it needs no sticky flop.
-No gate is added to the advance loop and no port is added.
-The change is limited to 100 gates and four flops across both levels, adding or moving at most 1% of either level's cells, and its new flops join existing clock leaves and scan chains.
+In the cycle before a write cycle the packing register holds the entry, so each lane knows the write.
+The lane then judges the overrun rule with ``r`` of the current cycle, as if the current cycle holds.
+If any lane of the tile finds an overrun, the tile forces both advance flags low at the D input of its flag flops, so that every copy of the advance is 0 in the write cycle.
+When the current cycle does advance, the write may turn out not to overrun, and the advance then holds for that one cycle only.
+A held cycle moves no lane, so it loses no data and keeps the flows aligned.
+
+The flags stay low while the tile has any sign of an overrun judged in a write cycle:
+
+========  =====================================================
+Cycle     Source that holds the flags low
+========  =====================================================
+``w``     the rule judged in the write cycle (the D input of the buffer's overrun flop)
+``w + 1`` the buffer's overrun flop
+``w + 2`` ``sts_overrun``, which holds until the tile's registered realign
+========  =====================================================
+
+The top takes OVERRUN_TILES' input register (1 from ``w + 3``) as a realign command of the read control.
+The read control then holds the advance from ``w + 4`` and sends ``cfg_realign`` in ``w + 4``, which the tiles register in ``w + 5``.
+The registered realign stops the buffers, and ``sts_overrun`` falls one cycle after their last overrun flop has fallen, at ``w + 6`` or ``w + 7`` depending on the writes.
+The read control repeats ``cfg_realign`` while OVERRUN_TILES' input register is 1.
+The last word sent before the overrun shows as ``dec_lane_valid{f}`` in ``w + 1``, and the decoders see no valid word from ``w + 2`` until the next start.
+The read control arms again at the next gap, as after any realign.
+
+The change needs no port, no flop and no gate in the advance loop.
+The second revision's logic is a patch of the base RTL (``eco/``), and its layout is made by a script on each level's routed database.
+The change is limited to 100 gates and four flops across both levels, adding or moving at most 1% of either level's cells, and new flops join existing clock leaves and scan chains.
+The second revision's tile adds 9 gates, which makes 72 in the eight tiles, and its top adds 3, with no flop at either level.
 
 Sizes and margins
 -----------------
@@ -388,8 +414,19 @@ reg_clk   ``clk`` through a clock-gate cell, enabled by  1,882.353 ps
           ``reg_phase``
 ========  =============================================  ===========
 
-``reg_phase`` is 1 in the ``clk`` cycle that ends on a register clock edge.
-The clock-gate cell (``txc_clock_gate``) in the top latches ``reg_phase`` while ``clk`` is low and passes the next rising edge, so every ``reg_clk`` edge is a ``clk`` edge and the register clock stays in phase with the chip's divided clock that times the AXI4-Lite master.
+``reg_phase`` is 1 in the ``clk`` cycle that ends on a register clock edge, that is on a rising edge of the chip's divided clock that times the AXI4-Lite master.
+It drives the enable of the clock-gate cell (``txc_clock_gate``) in the top with no register in between.
+The cell latches ``reg_phase`` while ``clk`` is low and passes the next rising edge, so every ``reg_clk`` rising edge is a rising edge of the divided clock:
+
+.. code-block:: text
+
+   clk edge          0     1     2     3     4
+   clk             __/‾‾\__/‾‾\__/‾‾\__/‾‾\__/‾‾\__
+   divided clock   __/‾‾‾‾‾\_____/‾‾‾‾‾\_____/‾‾‾‾
+   reg_phase       ‾‾\_____/‾‾‾‾‾\_____/‾‾‾‾‾\_____
+   reg_clk         __/‾‾\________/‾‾\________/‾‾\__
+
+A clock unit that raises ``reg_phase`` together with its divided clock would put ``reg_clk`` one ``clk`` cycle off the master's clock, and the AXI4-Lite inputs would then have 91 ps instead of their budget.
 Paths between the two clocks are synchronous and are timed as single ``clk`` cycle paths, with no exception.
 The clock tree balances the ``reg_clk`` leaves with the ``clk`` leaves.
 
