@@ -3,6 +3,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [file normalize [info script]]] .. common constraints.tcl]
 source [file join [file dirname [file normalize [info script]]] .. common eco_edit.tcl]
 
