@@ -29,12 +29,12 @@ A run marked as to be run does not exist yet.
      - About 1,800 wires cross the spine west of the second tile column. A 72 um spine has 1,944 tracks on M4 and M6, which the router derates to about 1,460, so about 330 wires overflow. Its east end also had 972 pin slots for 1,032 mapper pins.
      - serious
      - Through wires may use at most 75% of the M4 and M6 tracks. The spine is therefore 96 um high and the die about 514 x 244 um, to be derived again from the first synthesis and the first global route.
-     - first global route of the top, with its overflow and congestion map in ``runs/`` (to be run)
+     - first global route of the top, with its overflow and congestion map (run record "Top congestion" in ``runs/``)
    * - R4
      - A clock gate that synthesis infers has its test enable tied low. In shift its enable then decodes from shifted data, its registers miss shift edges, and every bit behind them in the chain is corrupted.
      - serious
      - Every clock gate is instantiated through ``txc_clock_gate`` with its test enable on ``test_mode``, and synthesis infers none.
-     - scan shift simulation of every chain, including a gated group whose functional enable is low (to be run)
+     - ``make check-scan-shift`` (every chain flushed with every clock gate's functional enable held low), which fails on ``tests/cases/scan_gate_tied.v``
    * - R5
      - The flags are registered two cycles before the buffers move, but the write path (bus, select register, write) showed each write only one cycle ahead. The second revision could then not stop the advance in the overrun cycle within its four flops.
      - serious
@@ -49,7 +49,7 @@ A run marked as to be run does not exist yet.
      - With one advance copy a tile, each copy drives about 400 registers. Three buffer levels then leave about 15 ps of the receiving tile's share of the period, with no room for the second revision's gates.
      - moderate
      - Each lane and the read-data register have their own copy, fed from buffered flag pins. The flags get 20% of the period in the driving tile, 35% at the top and 45% in the receiving tile, and the second revision forces the flags at the D input of the flag flops.
-     - advance-loop slack script in flat timing after placement and after routing, for both revisions (to be run), ``make model`` (every copy equal in every cycle)
+     - ``make check-advance-loop`` in flat timing after routing, for both revisions (``REVISION=eco``), ``make model`` (every copy equal in every cycle)
    * - R8
      - Each SRAM entry stored a marker flag for each word, but ``rd_data`` carried none. The decoder sideband had no source, and nothing checked the alignment after the start.
      - moderate
@@ -69,11 +69,44 @@ A run marked as to be run does not exist yet.
      - If ``scan_en`` and ``test_mode`` are registered at the tile edge, they become chain data in shift, and every scan enable in the tile follows the shifted pattern.
      - minor
      - ``clk``, ``scan_en``, ``test_mode`` and ``scan_in`` are buffered at the tile edge, not registered.
-     - scan shift simulation of every tile chain (to be run)
+     - ``make check-scan-shift LEVEL=txc_tile`` (every tile chain)
    * - R12
      - The last flop of each chain switches in ``func``, and ``scan_out`` had a budget only in ``shift``.
      - minor
      - In ``func`` the scan ports take the 470 ps budget of the other south pins, and each chain ends at a flop next to its pin.
      - ``func`` constraints of both levels, checked by the sign-off constraint and slack checks
 
-The review found the following sound: the rate of 2.94 blocks a cycle, the buffer depth of 256 words against 192 words of skew and about 15 words of handshake, the bus and tile pin counts, the port budgets of 425, 612, 376 and 850 ps, the SRAM read and setup times with a 10% derate, and the split of the static drop into 1% in the tile and 2% at the top.
+The first review found the following sound: the rate of 2.94 blocks a cycle, the buffer depth of 256 words against 192 words of skew and about 15 words of handshake, the bus and tile pin counts, the port budgets of 425, 612, 376 and 850 ps, the SRAM read and setup times with a 10% derate, and the split of the static drop into 1% in the tile and 2% at the top.
+
+A second review of the plan, by reading and without runs, raised four more cases, R13 to R16.
+Each held for the plan as written, and each is answered in the design or the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - The plan sets no time limit on a deskew attempt. If lane A's marker comes at cycle 0 of each period and lane B's at cycle 150, and the lanes are armed at cycle 10, B captures at 150 and A a period later. A read control that waits for all 32 captures arms again at about P + 10 and fails the same way every period, so traffic never starts.
+     - serious
+     - The read control arms only after ``SKEW_WINDOW`` cycles without a marker on the bus, and an attempt ends ``SKEW_WINDOW`` cycles after its first capture. The next arm then falls in the gap, and ALIGNED follows within two marker periods. The design already did both; the specification now states the end of an attempt and the bound.
+     - ``make test-review``: ``deskew_late_lock`` (the early lanes lock last, on their marker) and ``deskew_realign`` (a realign 10 cycles after the early lanes' marker). The first fails on a read control without the timeout (``tests/cases/read_ctrl_no_window_timeout.patch``).
+   * - R14
+     - In the second revision a predicted overrun forces a tile's flags low for one cycle. An entry holds two words, so the next cycle has no write and no prediction, and the flags rise again while the realign is still on its way through the status register, the top and the tile's input register. All 32 buffers then advance, and overwritten data reaches the decoders as valid.
+     - serious
+     - The flags stay low from the cycle before the write until the tile registers the realign, through the rule judged in that cycle and in the write cycle, the buffer's overrun flop and ``sts_overrun``, which the second revision holds until the realign. This adds gates only, so no tile flop is added.
+     - second revision's bench, ``test=overrun`` (no valid decoder word from the overrun to the next start, then a realign and checked traffic), and the tile bench's flag check
+   * - R15
+     - The plan says that ``reg_phase`` marks the register clock edges, but not whether it is 1 in the cycle before the edge or the cycle after it. A clock unit that raises it with its divided clock puts ``reg_clk`` 941 ps off the AXI4-Lite master's clock, and an input that arrives at 850 ps then has 91 ps. A bench that uses the block's own reading passes.
+     - moderate
+     - The specification gives a waveform: ``reg_phase`` is 1 in the ``clk`` cycle that ends on a rising edge of the divided clock, and it drives the clock gate's enable with no register in between.
+     - ``make test-review``: ``reg_phase`` (an independent clock unit and a master at 850 ps, every ``reg_clk`` edge checked against the divided clock), and the same test with the late clock unit, which must fail
+   * - R16
+     - The plan's clocking section says that synthesis infers no clock gates, and its scan section says that it infers them where an enable holds a register group. An inferred gate on the marker period register stays closed in shift, so the flops behind it in the chain never pass data.
+     - moderate
+     - The design follows the clocking section, as R4 does: synthesis may not use any ICG cell, and every gate is instantiated through ``txc_clock_gate`` with its test enable on ``test_mode``.
+     - ``make check-scan-shift`` at both levels, as for R4

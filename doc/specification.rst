@@ -289,20 +289,22 @@ The OVERRUN event and OVERRUN_TILES are set as in the base revision.
 Everything else, the registers included, is the same in both revisions.
 
 In the cycle before a write cycle the packing register holds the entry, so each lane knows the write.
-The lane then judges the overrun rule with ``r`` of the current cycle, as if the current cycle holds.
-If any lane of the tile finds an overrun, the tile forces both advance flags low at the D input of its flag flops, so that every copy of the advance is 0 in the write cycle.
-When the current cycle does advance, the write may turn out not to overrun, and the advance then holds for that one cycle only.
+The lane judges the overrun rule for that write with ``r`` of the current cycle, as if the current cycle holds, and it judges the rule again in the write cycle.
+The tile forces both advance flags low at the D input of its flag flops while any of these sources is 1:
+
+========================  =====================================================
+Cycle of the flag input   Source
+========================  =====================================================
+``w - 1``                 the rule for the write of the next cycle, as if this cycle holds
+``w``                     the rule for the write of this cycle
+``w + 1``                 the buffer's overrun flop
+``w + 2`` and later       ``sts_overrun``, which holds until the tile's registered realign
+========================  =====================================================
+
+Every copy of the advance is therefore 0 from the write cycle on.
+When the cycle before the write does advance, the write may turn out not to overrun, and the advance then holds for that one cycle only.
 A held cycle moves no lane, so it loses no data and keeps the flows aligned.
-
-The flags stay low while the tile has any sign of an overrun judged in a write cycle:
-
-========  =====================================================
-Cycle     Source that holds the flags low
-========  =====================================================
-``w``     the rule judged in the write cycle (the D input of the buffer's overrun flop)
-``w + 1`` the buffer's overrun flop
-``w + 2`` ``sts_overrun``, which holds until the tile's registered realign
-========  =====================================================
+In a lane that stays within a word of its overrun, the held cycle can turn the next write into an overrun.
 
 The top takes OVERRUN_TILES' input register (1 from ``w + 3``) as a realign command of the read control.
 The read control then holds the advance from ``w + 4`` and sends ``cfg_realign`` in ``w + 4``, which the tiles register in ``w + 5``.
@@ -314,7 +316,7 @@ The read control arms again at the next gap, as after any realign.
 The change needs no port, no flop and no gate in the advance loop.
 The second revision's logic is a patch of the base RTL (``eco/``), and its layout is made by a script on each level's routed database.
 The change is limited to 100 gates and four flops across both levels, adding or moving at most 1% of either level's cells, and new flops join existing clock leaves and scan chains.
-The second revision's tile adds 9 gates, which makes 72 in the eight tiles, and its top adds 3, with no flop at either level.
+The tile's change is 11 gates, which makes 88 in the eight tiles, and the top's is 4, with no flop at either level.
 
 Sizes and margins
 -----------------
