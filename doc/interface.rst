@@ -170,6 +170,25 @@ An event's cycle is the cycle in which it reaches the input of the EVENTS regist
    * - A write to MARKER_PERIOD, LOCK_CFG, SKEW_WINDOW or IRQ_ENABLE while the ``clk`` domain is in reset
      - The setting is kept, because it belongs to the register domain.
 
+Second revision
+---------------
+
+The second revision has the same ports and registers, and differs only after an overrun that follows a start.
+The decoders then see no valid word from two cycles after the overrun's write cycle, and the block realigns by itself as for a REALIGN command, so ALIGNED falls, ARMED follows at the next gap and ALIGN_COUNT steps at the next start.
+EVENTS bit 5 and OVERRUN_TILES are set as in the base revision.
+The specification gives the cycles (section "Second revision").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case (second revision only)
+     - Outcome
+   * - An overrun while a REALIGN command is on its way
+     - One realign. The next alignment starts at the first gap after both.
+   * - An overrun and a clear of EVENTS bit 5 in one cycle
+     - The realign takes place, and EVENTS bit 5 and the tile's OVERRUN_TILES bit stay set.
+
 Resets
 ------
 
@@ -265,7 +284,8 @@ sts_marker_err     out  4       pulse: marker error on the physical lane
 sts_lock_lost      out  4       pulse: the physical lane lost lock
 sts_captured       out  4       level: the logical lane captured its marker since the last arm
 sts_overrun        out  1       pulse: a lane of the tile overran after the start, two cycles after
-                                the write cycle
+                                the write cycle; in the second revision it holds until the cycle after
+                                ``cfg_realign`` has been registered with no overrun flop set
 =================  ===  ======  ======================================================================
 
 Inputs other than the bus, the advance flags (``adv_ready_in`` and ``adv_hold``) and the test pins are registered at the tile's edge, and every output is driven by a flop.
