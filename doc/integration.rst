@@ -2,7 +2,7 @@ Perak-TXC integration notes
 ===========================
 
 Perak-TXC is handed to chip integration as one hard block, ``perak_txc``, which the chip instantiates once for each of its two 800GbE client ports.
-Each copy is a rectangle of about 514 x 244 um (the LEF abstract gives the final outline) built in ASAP7 on M1 to M7, and contains its eight lane tiles (``txc_tile``) and 32 SRAMs already placed and routed.
+Each copy is a rectangle of 514.080 x 227.880 um built in ASAP7 on M1 to M7, and contains its eight lane tiles (``txc_tile``) and 32 SRAMs already placed and routed.
 The two copies share nothing, so each has its own clock, resets, register port and scan chains.
 The block is built with ``SEARCH_OFFSETS`` at 25, so a lane locks by the end of the third complete marker period after its first valid word, which is less than 420 us at the standard period without valid gaps.
 
@@ -31,7 +31,7 @@ The ID register reads the same in both, so software that needs to know the revis
 Hand-off views
 --------------
 
-The Makefile builds every view below from a clean checkout, for each revision.
+The Makefile builds every view below from a clean checkout: ``make handoff`` for the base revision, in ``BUILD/perak_txc/views`` and ``BUILD/txc_tile/views``, and ``make handoff-eco`` for the second, in the ``eco_views`` folders beside them.
 
 ==========  =====================  =============================================================
 View        Levels                 Contents
@@ -56,8 +56,8 @@ Clocks
 Input          Frequency   Requirement
 =============  ==========  ======================================================================
 ``clk``        1.0625 GHz  the 26.5625 Gb/s lane rate over 25, the clock that launches the gearbox data
-``reg_phase``  531.25 MHz  1 in each ``clk`` cycle that ends on an edge of the chip's divided
-               pattern     clock, 0 in the other
+``reg_phase``  531.25 MHz  1 in each ``clk`` cycle that ends on a rising edge of the chip's divided
+               pattern     clock, 0 in the other (waveform in the specification, "Clocks and resets")
 =============  ==========  ======================================================================
 
 The block makes its register clock ``reg_clk`` from ``clk`` with a clock-gate cell enabled by ``reg_phase``, so the AXI4-Lite port runs at half the rate of ``clk`` and in phase with the chip's own divided clock.
