@@ -284,8 +284,8 @@ sts_marker_err     out  4       pulse: marker error on the physical lane
 sts_lock_lost      out  4       pulse: the physical lane lost lock
 sts_captured       out  4       level: the logical lane captured its marker since the last arm
 sts_overrun        out  1       pulse: a lane of the tile overran after the start, two cycles after
-                                the write cycle; in the second revision it holds until the cycle after
-                                ``cfg_realign`` has been registered with no overrun flop set
+                                the write cycle; in the second revision it holds until the tile has
+                                registered ``cfg_realign`` (specification, "Second revision")
 =================  ===  ======  ======================================================================
 
 Inputs other than the bus, the advance flags (``adv_ready_in`` and ``adv_hold``) and the test pins are registered at the tile's edge, and every output is driven by a flop.

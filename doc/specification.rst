@@ -308,8 +308,11 @@ In a lane that stays within a word of its overrun, the held cycle can turn the n
 
 The top takes OVERRUN_TILES' input register (1 from ``w + 3``) as a realign command of the read control.
 The read control then holds the advance from ``w + 4`` and sends ``cfg_realign`` in ``w + 4``, which the tiles register in ``w + 5``.
-The registered realign stops the buffers, and ``sts_overrun`` falls one cycle after their last overrun flop has fallen, at ``w + 6`` or ``w + 7`` depending on the writes.
+The registered realign clears ``sts_overrun``'s hold, so it falls in ``w + 6``, or in ``w + 7`` when a write in ``w + 4`` overran, and the buffers stop in ``w + 6``.
+A write in ``w + 5``, the last cycle in which the buffers run, can still overrun, and then sets ``sts_overrun`` again in ``w + 7`` for one cycle.
 The read control repeats ``cfg_realign`` while OVERRUN_TILES' input register is 1.
+In the cycle in which that register is 0 between the two, an idle read control that finds a gap can send ``cfg_arm``, and the repeated realign then abandons that attempt, as for a REALIGN command while armed.
+The flags stay low and the advance holds throughout.
 The last word sent before the overrun shows as ``dec_lane_valid{f}`` in ``w + 1``, and the decoders see no valid word from ``w + 2`` until the next start.
 The read control arms again at the next gap, as after any realign.
 
