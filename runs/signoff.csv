@@ -13,6 +13,21 @@ perak_txc,setup_slack_ns,0.003107
 perak_txc,synth_cells,18245
 perak_txc,timed_endpoints,55356
 perak_txc,wire_length_um,1.76267e+06
+perak_txc-eco,bench_blocks_per_cycle,2.9412
+perak_txc-eco,bench_cycles,3310
+perak_txc-eco,cell_area_um2,6362.74
+perak_txc-eco,core_area_um2,115551
+perak_txc-eco,die_area_um2,117149
+perak_txc-eco,eco_cells_changed,4
+perak_txc-eco,excepted_endpoints,0
+perak_txc-eco,exceptions,4
+perak_txc-eco,hold_slack_ns,0.00912
+perak_txc-eco,period_ns,0.941176
+perak_txc-eco,power_mw,433.01
+perak_txc-eco,setup_slack_ns,0.0023
+perak_txc-eco,synth_cells,18256
+perak_txc-eco,timed_endpoints,55356
+perak_txc-eco,wire_length_um,1.76308e+06
 txc_tile,bench_cycles,2417
 txc_tile,cell_area_um2,2622.81
 txc_tile,core_area_um2,6658.28
