@@ -28,8 +28,8 @@ Figure                      txc_tile               perak_txc
 ==========================  =====================  =====================
 Gates of the change         11                     4
 Flops of the change         0                      0
-Cells of the base resized  8                      0
-Cells added or moved        11 (1% is 183)         see README
+Cells of the base resized   8                      0
+Cells added or moved        11 (1% is 183)         4 (1% is 449)
 Flow's final report, setup  +9.2 ps (base +10.5)   +11.7 ps (base +10.8)
 Flow's final report, hold   +2.0 ps (base +1.5)    +12.1 ps (base +12.1)
 ==========================  =====================  =====================
