@@ -41,7 +41,7 @@ txc_tile,setup_slack_ns,0.01144
 txc_tile,synth_cells,13299
 txc_tile,timed_endpoints,13330
 txc_tile,wire_length_um,124689
-txc_tile-eco,bench_cycles,2417
+txc_tile-eco,bench_cycles,3258
 txc_tile-eco,cell_area_um2,2623.89
 txc_tile-eco,core_area_um2,6658.28
 txc_tile-eco,die_area_um2,7037.24
@@ -50,7 +50,7 @@ txc_tile-eco,excepted_endpoints,0
 txc_tile-eco,exceptions,4
 txc_tile-eco,hold_slack_ns,0.002367
 txc_tile-eco,period_ns,0.941176
-txc_tile-eco,power_mw,48.8534
+txc_tile-eco,power_mw,48.9385
 txc_tile-eco,setup_slack_ns,0.011695
 txc_tile-eco,synth_cells,13297
 txc_tile-eco,timed_endpoints,13330
