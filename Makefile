@@ -78,7 +78,8 @@ eco-designs: $(ECO_DESIGNS)
 ci-tests: test-review
 
 # sign-off of both levels and both revisions from the layouts, with the project's own checks
-SIGNOFF_RUN = signoff run signoff/$(1).toml -D build=$(BUILD) --out $(BUILD)/signoff/$(1)
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN = signoff run signoff/$(1).toml -D build=$(BUILD) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(1)
 
 signoff: handoff handoff-eco eco-designs
 	$(call SIGNOFF_RUN,txc_tile)
