@@ -553,6 +553,38 @@ The top runs M7 straps over the whole die, joined to the tiles' M6 pins, and its
 The static drop limit of 3% of the supply is shared as 1% inside the tile and 2% at the top, because a tile's drop adds to the drop of the top grid that feeds it.
 Each SRAM is taken at 4 mW.
 The SRAM's model is typical only, so every figure that rests on it (its timing, its power and the drop) is an estimate.
+Verification
+------------
+
+The top and tile testbenches check the outputs against the reference model (``model/txc_model_pkg.sv``), and sign-off runs them on the RTL and on the netlists.
+The second revision has its own bench, a patch of the base bench (``eco/``), with the same run names.
+
+======================  =====================================================================================
+Run                     What it shows
+======================  =====================================================================================
+``test=workload``       steady traffic, the throughput figure and the activity for power
+``test=skew``           skew up to 180 ns with markers in both halves of an entry, checked word by word
+``test=lock_drift``     lanes locking in different periods at a drifting period
+``test=lock_flat``      the same at a period of whole words
+``test=reset_clk``      a ``clk``-domain reset alone, in mid-traffic, and an access right after it
+``test=reset_reg``      a register-domain reset alone, in mid-traffic, and an access right after it
+``test=events``         events on both register phases counted exactly, and a period write that makes the
+                        flags disagree
+``test=overrun``        the overrun cycle and status of the base revision; in the second revision, no valid
+                        decoder word from ``w + 2`` to the next start, the self-started realign and the
+                        checked traffic after it
+``test=conflict``       duplicate lane numbers
+``test=lock_loss``      a lane losing lock after the start, and the realign that follows
+``test=realign``        REALIGN commands around a marker group
+``test=phases``         every lane at every bit offset of its first marker, and single flipped marker bits
+tile runs               ``drift``, ``flat``, ``phases`` and ``standard`` (the standard period); in the second
+                        revision ``drift`` and ``flat`` check that the flags stay low from the overrun's
+                        write cycle to the registered realign, with and without writes after it
+``make test-review``    a deskew attempt armed between the lanes' markers (after the late lock of the early
+                        lanes, and after a REALIGN), and ``reg_clk`` against an independent clock unit
+``make test-search5``   the tile at five search offsets, every start phase, two periods
+======================  =====================================================================================
+
 
 Parameters
 ----------
