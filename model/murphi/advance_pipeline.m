@@ -13,8 +13,9 @@ const
   COPIES: TILES * TILE_COPIES + 1;
   TOP_COPY: COPIES - 1;
 
-  -- cycles from an overrun write to the realign: sts_overrun, top status register, read control
-  REALIGN_DELAY: 3;
+  -- cycles from an overrun write to the tiles' registered realign: overrun flop, sts_overrun, top status
+  -- register, read control, tile edge register
+  REALIGN_DELAY: 5;
 
 type
   tile_t: 0..TILES-1;
@@ -56,6 +57,8 @@ var
   tile_hold: array [tile_t] of boolean;
   top_hold: boolean;
 
+  -- second revision: an overrun written in the tile since the start, held until the realign
+  overrun_held: array [tile_t] of boolean;
   realign_count: realign_t;
 
 function tile_of_lane(lane: lane_t): tile_t;
@@ -132,6 +135,9 @@ begin
   endfor;
   hold_out := true;
   top_hold := true;
+  for t: tile_t do
+    overrun_held[t] := false;
+  endfor;
   undefine realign_count;
 end;
 
@@ -198,14 +204,17 @@ begin
     endif;
     read_enable[l] := held < 2 & lane.read_address < lane.written;
 
-    -- a write in the pack register that will find the buffer full
+    -- a write in the pack register that will find the buffer full, or an overrun write in this cycle
     if revision = 2 & lane.pack & lane.written + (lane.write ? 1 : 0) >= DEPTH then
+      overrun_predicted[tile_of_lane(l)] := true;
+    endif;
+    if revision = 2 & lane.write & lane.written >= DEPTH then
       overrun_predicted[tile_of_lane(l)] := true;
     endif;
     endalias;
   endfor;
   for t: tile_t do
-    if overrun_predicted[t] then
+    if overrun_predicted[t] | overrun_held[t] then
       flags_advance[t] := false;
       flags_hold[t] := false;
     endif;
@@ -221,6 +230,9 @@ begin
         overrun := true;
         if revision = 2 & advance[TOP_COPY] then
           error "overrun write while the advance runs";
+        endif;
+        if revision = 2 then
+          overrun_held[tile_of_lane(l)] := true;
         endif;
         if lane.written - DEPTH >= lane.read_address then
           lane.overwritten := lane.written - DEPTH;
@@ -305,6 +317,9 @@ begin
   hold_out := hold_request;
 
   -- overrun: status only in the base, realign after REALIGN_DELAY cycles in the second revision
+  if revision = 2 & !isundefined(realign_count) & advance[TOP_COPY] then
+    error "advance after an overrun write, before the realign";
+  endif;
   if !isundefined(realign_count) then
     if realign_count = REALIGN_DELAY then
       restart(0);
