@@ -99,7 +99,7 @@ Each held for the plan as written, and each is answered in the design or the spe
      - In the second revision a predicted overrun forces a tile's flags low for one cycle. An entry holds two words, so the next cycle has no write and no prediction, and the flags rise again while the realign is still on its way through the status register, the top and the tile's input register. All 32 buffers then advance, and overwritten data reaches the decoders as valid.
      - serious
      - The flags stay low from the cycle before the write until the tile registers the realign, through the rule judged in that cycle and in the write cycle, the buffer's overrun flop and ``sts_overrun``, which the second revision holds until the realign. This adds gates only, so no tile flop is added.
-     - second revision's bench, ``test=overrun`` (no valid decoder word from the overrun to the next start, then a realign and checked traffic), and the tile bench's flag check
+     - second revision's bench: ``test=overrun`` (no valid decoder word from the overrun to the next start, then a realign and checked traffic) and tile runs ``drift`` and ``flat`` (flags low from the write cycle to the registered realign, with and without later writes); ``make model`` (no copy advances between an overrun and its realign), which fails with the one-cycle forcing (``tests/cases/advance_overrun_hold.txt``)
    * - R15
      - The plan says that ``reg_phase`` marks the register clock edges, but not whether it is 1 in the cycle before the edge or the cycle after it. A clock unit that raises it with its divided clock puts ``reg_clk`` 941 ps off the AXI4-Lite master's clock, and an input that arrives at 850 ps then has 91 ps. A bench that uses the block's own reading passes.
      - moderate
