@@ -100,7 +100,12 @@ route-tile: cts-tile
 	$(ORFS_TILE) route
 	$(call report_stage,$(TILE_RESULTS),$(TILE_LOGS),5_route,$(ORFS_TILE),$(TILE_SDC))
 
+# The stock finish merges the GDS again at every call, which gives a new file, so it is called only when
+# the routed layout changed. Sign-off judges each level's GDS, and the top's run finds the tile's by content.
 finish-tile: route-tile
+	$(MAKE) --no-print-directory $(TILE_RESULTS)/6_final.gds
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/5_route.odb
 	$(ORFS_TILE) finish
 	$(call report_stage,$(TILE_RESULTS),$(TILE_LOGS),6_final,$(ORFS_TILE),$(TILE_SDC) constraints/txc_tile.shift.sdc)
 	cp $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final.def
@@ -109,14 +114,17 @@ finish-tile: route-tile
 # hand-off views from the final layout, each corner's timing model in its own session
 TILE_VIEWS := $(TILE_WORK)/views
 views-tile: finish-tile
-	$(MAKE) --no-print-directory $(TILE_VIEWS)/txc_tile_slow.lib
+	$(MAKE) --no-print-directory $(TILE_VIEWS)/txc_tile_slow.lib $(TILE_VIEWS)/txc_tile.gds
+
+$(TILE_VIEWS)/txc_tile.gds: $(TILE_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 $(TILE_VIEWS)/txc_tile_slow.lib: $(TILE_RESULTS)/6_final.odb
 	for corner in typical fast slow; do \
 	  $(ORFS_TILE) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 	    VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(TILE_SDC) VIEWS_DIR=$(TILE_VIEWS) || exit 1; \
 	done
-	cp $(TILE_RESULTS)/6_final.gds $(TILE_VIEWS)/txc_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/txc_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(TILE_VIEWS)/txc_tile.spef
 	cp $(TILE_SDC) constraints/txc_tile.shift.sdc $(TILE_VIEWS)/
@@ -191,6 +199,9 @@ route-top: cts-top
 	$(call report_endpoints,5_route)
 
 finish-top: route-top
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TILE_VIEWS)/txc_tile.gds
 	$(ORFS_TOP) finish
 	$(call report_stage,$(TOP_RESULTS),$(TOP_LOGS),6_final,$(ORFS_TOP),$(TOP_SDC) constraints/perak_txc.shift.sdc)
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
@@ -198,14 +209,17 @@ finish-top: route-top
 
 TOP_VIEWS := $(TOP_WORK)/views
 views-top: finish-top
-	$(MAKE) --no-print-directory $(TOP_VIEWS)/perak_txc_slow.lib
+	$(MAKE) --no-print-directory $(TOP_VIEWS)/perak_txc_slow.lib $(TOP_VIEWS)/perak_txc.gds
+
+$(TOP_VIEWS)/perak_txc.gds: $(TOP_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
 $(TOP_VIEWS)/perak_txc_slow.lib: $(TOP_RESULTS)/6_final.odb
 	for corner in typical fast slow; do \
 	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
 	    VIEW_STAGE=6_final VIEW_SDC=$(CURDIR)/$(TOP_SDC) VIEWS_DIR=$(TOP_VIEWS) || exit 1; \
 	done
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/perak_txc.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/perak_txc.v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/perak_txc.spef
 	cp $(TOP_SDC) constraints/perak_txc.shift.sdc $(TOP_VIEWS)/
