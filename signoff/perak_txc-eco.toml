@@ -15,6 +15,8 @@ name = "txc_tile"
 lef = "$build/txc_tile/eco_views/txc_tile.lef"
 gds = "$build/txc_tile/eco_views/txc_tile.gds"
 lib = { slow = "$build/txc_tile/eco_views/txc_tile_slow.lib", typical = "$build/txc_tile/eco_views/txc_tile_typical.lib", fast = "$build/txc_tile/eco_views/txc_tile_fast.lib" }
+# the tile's own sign-off run, which make signoff writes beside the build
+report = "$build/signoff/txc_tile-eco/report.json"
 
 [frozen]
 start = "$build/perak_txc/results/asap7/perak_txc/base/6_final.def"

@@ -14,3 +14,5 @@ name = "txc_tile"
 lef = "$build/txc_tile/views/txc_tile.lef"
 gds = "$build/txc_tile/views/txc_tile.gds"
 lib = { slow = "$build/txc_tile/views/txc_tile_slow.lib", typical = "$build/txc_tile/views/txc_tile_typical.lib", fast = "$build/txc_tile/views/txc_tile_fast.lib" }
+# the tile's own sign-off run, which make signoff writes beside the build
+report = "$build/signoff/txc_tile/report.json"
