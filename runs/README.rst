@@ -5,7 +5,7 @@ One row for each layout run that reached a stage worth recording.
 Slacks are in picoseconds at the slow corner (setup) and over both corners (hold), from the flow's own report of that stage, with the extraction rules of the platform (not sign-off's).
 Overflow is counted in tracks at global routing, and the DRC count is the router's.
 Area is the standard-cell and macro area in square microns, and utilization is over the core.
-Each run is made by the make target named in its row. Runs 1 to 13 were made in one build folder while the scripts changed, before the commits that hold them; the builds rel and final started from an empty folder with the committed scripts (run record "Release builds from a clean folder").
+Each run is made by the make target named in its row, and a figure in parentheses is the second revision's. Runs 1 to 13 were made in one build folder while the scripts changed, before the commits that hold them; the builds rel and final started from an empty folder with the committed scripts (run record "Release builds from a clean folder").
 
 .. list-table::
    :header-rows: 1
@@ -185,4 +185,51 @@ Each run is made by the make target named in its row. Runs 1 to 13 were made in 
      - 
      - 0
      - 
+     - 55%
+   * - eco
+     - tile
+     - ``finish-tile-eco BUILD=build/final``
+     - final, second revision
+     - 9.2
+     - 0
+     - 2.0
+     -
+     - 0
+     -
+     - 56%
+
+   * - eco
+     - top
+     - ``finish-top-eco BUILD=build/final``
+     - final, second revision
+     - 11.7
+     - 0
+     - 12.1
+     -
+     - 0
+     -
+     - 55%
+
+   * - clean
+     - tile
+     - ``signoff BUILD=build/clean``
+     - final, both revisions
+     - 10.5 (9.2)
+     - 0
+     - 1.5 (2.0)
+     -
+     - 0
+     -
+     - 56%
+
+   * - clean
+     - top
+     - ``signoff BUILD=build/clean``
+     - final, both revisions
+     - 10.8 (11.7)
+     - 0
+     - 12.1 (12.1)
+     -
+     - 0
+     -
      - 55%
