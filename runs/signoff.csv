@@ -23,7 +23,7 @@ perak_txc-eco,excepted_endpoints,0
 perak_txc-eco,exceptions,4
 perak_txc-eco,hold_slack_ns,0.00912
 perak_txc-eco,period_ns,0.941176
-perak_txc-eco,power_mw,433.01
+perak_txc-eco,power_mw,433.691
 perak_txc-eco,setup_slack_ns,0.0023
 perak_txc-eco,synth_cells,18256
 perak_txc-eco,timed_endpoints,55356
