@@ -49,6 +49,21 @@ SDC         top, tile              one file for each mode, ``func`` and ``shift`
 The Liberty views are written one corner a session, from an SDC without a driving cell on the clock port, so that clock-to-output and hold arcs carry neither the other corner's delays nor the driving cell's.
 A flat timing run of the top with the tiles' netlists and SPEF is part of sign-off, and the worst slack of the advance loop from that run is reported for each revision.
 
+==================================  =========================  =========================
+Hand-off figure                     Base                       Second revision
+==================================  =========================  =========================
+Advance-loop slack (flat, slow)     +47.6 ps                   +47.2 ps
+Cells added by the change           none                       tile 11, top 4
+Cells moved by the change           none                       none
+Cells resized by the change         none                       tile 8, top 0
+Gates and flops of the change       none                       92 gates (8 x 11 + 4), no flop
+Sign-off, tile                      SIGNOFF PASS               SIGNOFF PASS
+Sign-off, top                       SIGNOFF OPEN               SIGNOFF OPEN
+==================================  =========================  =========================
+
+These come from the release build (``make signoff BUILD=build/clean``; ``make check-advance-loop`` and ``make check-eco`` on it).
+Both tops are open on the static drop only, which the sign-off command computes with each tile's whole current drawn at one point of its pins, as ``signoff/pending`` and the README state.
+
 Clocks
 ------
 
