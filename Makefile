@@ -6,7 +6,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 RTL_PKG := rtl/txc_pkg.sv
 RTL_FILES := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*.sv rtl/sram/*.sv)))

@@ -70,12 +70,12 @@ diff -ruN a/rtl/txc_regs.sv b/rtl/txc_regs.sv
    output logic                     irq,
  
    input  logic                     all_locked,
-@@ -36,7 +37,7 @@
-   input  logic                     merge_overflow
+@@ -37,7 +38,7 @@
  );
  
--  localparam logic [31:0] BLOCK_ID = 32'h5458_4301;
-+  localparam logic [31:0] BLOCK_ID = 32'h5458_4302;
+   localparam logic [23:0] BLOCK_ID = 24'h54_5843;
+-  localparam logic [7:0] BLOCK_REVISION = 8'h01;
++  localparam logic [7:0] BLOCK_REVISION = 8'h02;
  
    localparam logic [9:0] ADDR_ID = 10'h000;
    localparam logic [9:0] ADDR_CMD = 10'h002;

@@ -36,7 +36,8 @@ module txc_regs
   input  logic                     merge_overflow
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h5458_4301;
+  localparam logic [23:0] BLOCK_ID = 24'h54_5843;
+  localparam logic [7:0] BLOCK_REVISION = 8'h01;
 
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_CMD = 10'h002;
@@ -253,13 +254,19 @@ module txc_regs
     end
   end
 
+  // revision bits
+  // They come from tie cells, so that a revision in metal only can change them.
+  logic [7:0] revision;
+
+  txc_id_tie #(.VALUE(BLOCK_REVISION)) u_revision (.value(revision));
+
   // read mux
   // The clk domain reads as its reset values while its own reset is asserted.
   assign lane_entry = lane_id[6*read_address[4:0]+:6];
 
   always_comb begin
     case (read_address)
-      ADDR_ID:            setting_data = BLOCK_ID;
+      ADDR_ID:            setting_data = {BLOCK_ID, revision};
       ADDR_MARKER_PERIOD: setting_data = period_word;
       ADDR_LOCK_CFG:      setting_data = lock_word;
       ADDR_SKEW_WINDOW:   setting_data = window_word;

@@ -4,12 +4,13 @@ cd "$(dirname "$0")/.."
 
 out=${BUILD:-build}/tests/review
 mkdir -p "$out"
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells=("$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 rtl=(rtl/txc_pkg.sv $(ls rtl/*.sv rtl/sram/*.sv | grep -v '^rtl/txc_pkg.sv$' | sort))
 
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module txc_review_tb --Mdir "$out/obj" -o review \
-  "$cells" "${rtl[@]}" model/txc_model_pkg.sv tb/txc_bench_pkg.sv tests/txc_review_tb.sv > "$out/build.log" 2>&1 \
+  "${cells[@]}" "${rtl[@]}" model/txc_model_pkg.sv tb/txc_bench_pkg.sv tests/txc_review_tb.sv > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; exit 1; }
 
 status=0

@@ -4,12 +4,13 @@ cd "$(dirname "$0")/.."
 
 out=${BUILD:-build}/tests/search5
 mkdir -p "$out"
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+cell_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+cells=("$cell_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v" "$cell_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v")
 rtl=(rtl/txc_pkg.sv $(ls rtl/*.sv rtl/sram/*.sv | grep -v '^rtl/txc_pkg.sv$' | sort))
 
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -GSEARCH_OFFSETS=5 --top-module txc_search_tb --Mdir "$out/obj" -o search \
-  "$cells" "${rtl[@]}" model/txc_model_pkg.sv tb/txc_bench_pkg.sv tests/txc_search_tb.sv > "$out/build.log" 2>&1
+  "${cells[@]}" "${rtl[@]}" model/txc_model_pkg.sv tb/txc_bench_pkg.sv tests/txc_search_tb.sv > "$out/build.log" 2>&1
 
 # drifting and steady periods
 status=0
