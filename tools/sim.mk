@@ -1,7 +1,7 @@
 POPPY ?= poppy
 XCHECK_DIR := $(BUILD)/xcheck
 SIM_RTL ?= rtl/txc_pkg.sv $(sort $(filter-out rtl/txc_pkg.sv,$(wildcard rtl/*.sv rtl/sram/*.sv)))
-CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODELS ?= $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 
 .PHONY: sim-xcheck
 
