@@ -14,17 +14,18 @@ RTL_FILES := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*.sv rtl/s
 .PHONY: all rtl sim model synth place signoff signoff-layouts signoff-base signoff-eco eco-designs ci clean FORCE
 
 # Build steps start again on a change of content, not of date, so that a new checkout or a build folder
-# copied with new dates resumes where it stopped. NAME.stamp holds the checksum of the step's files and
-# settings, with build files named from the build folder so that the folder may move, and NAME.inputs.sha1
-# is the stamp of its last complete run. While the two agree and the results exist, the stamp takes the
-# record's date and make leaves the step alone. Otherwise the record is removed, so that a step that
-# stopped halfway runs again even after its inputs are put back.
+# copied with new dates resumes where it stopped. NAME.stamp holds the checksum of the step's files, its
+# settings and the tools and PDK that it uses, with build files named from the build folder so that the
+# folder may move, and NAME.inputs.sha1 is the stamp of its last complete run. While the two agree and
+# the results exist, the stamp takes the record's date and make leaves the step alone. Otherwise the
+# record is removed, so that a step that stopped halfway runs again even after its inputs are put back.
 # Stamp rules carry +, so that make -n computes the stamps and lists the steps that would run. A dry run
 # keeps the records.
-# $(1) files read, $(2) settings, $(3) results
+# $(1) files read, $(2) settings, $(3) results, $(4) variables of the tools and PDK that the step uses
 DRY_RUN = $(findstring n,$(filter-out --%,$(firstword -$(MAKEFLAGS))))
 stage_stamp = mkdir -p $(@D); \
-  { sha1sum $(1) | sed -e 's| $(abspath $(BUILD))/| BUILD/|' -e 's| $(BUILD)/| BUILD/|' -e 's| $(CURDIR)/| |'; echo '$(2)'; } > $@; \
+  { sha1sum $(1) | sed -e 's| $(abspath $(BUILD))/| BUILD/|' -e 's| $(BUILD)/| BUILD/|' -e 's| $(CURDIR)/| |'; echo '$(2)'; \
+    $(foreach name,$(4),echo '$(name)=$($(name))';) } > $@; \
   record=$(@:.stamp=.inputs.sha1); step=$(patsubst $(CURDIR)/%,%,$(@:.stamp=)); \
   if cmp -s $@ $$record && ls $(3) > /dev/null 2>&1; then touch -r $$record $@; \
   else \
@@ -33,6 +34,27 @@ stage_stamp = mkdir -p $(@D); \
     else echo "$$step: changed $$(diff $$record $@ | sed -n 's/^[<>] \([0-9a-f]\{40\}  \)\{0,1\}//p' | sort -u | tr '\n' ' ')"; fi; \
     $(if $(DRY_RUN),,rm -f $$record;) \
   fi
+
+# A tool enters a stamp by the version that it prints, and the stock flow and the PDK by a checksum of
+# their content. Each is worked out once a make call, at its first use.
+# $(1) variable, $(2) value
+remember = $(eval $(1) := $(2))$($(1))
+
+# A folder's checksum is kept in the build folder under its listing with sizes and dates, so that its files
+# are read again only after one of them changes. An edit that keeps both size and date is not seen.
+# $(1) folder, $(2) entries in it
+content_sum = $(shell cd $(1) && export LC_ALL=C && sums=$(abspath $(BUILD))/content_sums && \
+  key=$$({ pwd -P; find -L $(2) -type f -printf '%p %s %T@\n' | sort; } | sha1sum | cut -c1-40) && \
+  if [ ! -s $$sums/$$key ]; then \
+    mkdir -p $$sums && find -L $(2) -type f -print0 | sort -z | xargs -0 sha1sum | sha1sum | cut -c1-40 > $$sums/$$key.$$$$ && \
+    mv $$sums/$$key.$$$$ $$sums/$$key; \
+  fi && cat $$sums/$$key)
+
+# stock flow and PDK
+FLOW_SCRIPTS = $(call remember,FLOW_SCRIPTS,$(call content_sum,$(FLOW_HOME),Makefile scripts util))
+GDS_MERGE_VERSION = $(call remember,GDS_MERGE_VERSION,$(shell klayout -v))
+PDK = $(call remember,PDK,$(call content_sum,$(PLATFORM_DIR),.))
+PDK_LIBRARIES = $(call remember,PDK_LIBRARIES,$(call content_sum,$(PLATFORM_DIR),lib lef))
 
 FORCE:
 
