@@ -17,6 +17,14 @@ RTL_FILES ?= rtl/txc_pkg.sv $(sort $(filter-out rtl/txc_pkg.sv,$(wildcard rtl/*.
 # Makefile). The stock flow's own targets compare dates, so each layout stage calls its do- targets,
 # which run the flow's steps without looking at any date.
 
+# tool versions and PDK in the stamps
+SYNTHESIS_VERSION = $(call remember,SYNTHESIS_VERSION,$(shell $(GATESYN) --version))
+ROUTER_VERSION = $(call remember,ROUTER_VERSION,$(shell $(LAYPNR) --version))
+SYNTHESIS_INSTALLED := SYNTHESIS_VERSION PDK_LIBRARIES
+LAYOUT_INSTALLED := ROUTER_VERSION FLOW_SCRIPTS PDK
+FINISH_INSTALLED := $(LAYOUT_INSTALLED) GDS_MERGE_VERSION
+DEF_INSTALLED := ROUTER_VERSION FLOW_SCRIPTS
+
 # synthesis
 TILE_SYNTH := $(BUILD)/txc_tile/synth
 TOP_SYNTH := $(BUILD)/perak_txc/synth
@@ -25,7 +33,7 @@ TOP_SDC := constraints/perak_txc.func.sdc
 TILE_PARAMETERS := $(if $(SEARCH_OFFSETS),SEARCH_OFFSETS=$(SEARCH_OFFSETS))
 
 $(TILE_SYNTH).stamp: FORCE
-	+@$(call stage_stamp,$(RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(TILE_PARAMETERS),$(TILE_SYNTH)/txc_tile.v)
+	+@$(call stage_stamp,$(RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(TILE_PARAMETERS),$(TILE_SYNTH)/txc_tile.v,$(SYNTHESIS_INSTALLED))
 
 $(TILE_SYNTH).inputs.sha1: $(TILE_SYNTH).stamp
 	mkdir -p $(TILE_SYNTH)
@@ -37,7 +45,8 @@ $(TILE_SYNTH).inputs.sha1: $(TILE_SYNTH).stamp
 TOP_SYNTH_TILE_LIB := $(BUILD)/txc_tile/views/txc_tile_slow.lib
 
 $(TOP_SYNTH).stamp: FORCE
-	+@$(call stage_stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl $$(ls $(TOP_SYNTH_TILE_LIB) 2> /dev/null),,$(TOP_SYNTH)/perak_txc.v)
+	+@$(call stage_stamp,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl $$(ls $(TOP_SYNTH_TILE_LIB) 2> /dev/null),, \
+	  $(TOP_SYNTH)/perak_txc.v,$(SYNTHESIS_INSTALLED))
 
 $(TOP_SYNTH).inputs.sha1: $(TOP_SYNTH).stamp
 	mkdir -p $(TOP_SYNTH)
@@ -88,7 +97,7 @@ $(TILE_RESULTS)/netlist.inputs.sha1: $(TILE_RESULTS)/netlist.stamp
 $(TILE_RESULTS)/floorplan.stamp: $(TILE_RESULTS)/netlist.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc) $(TILE_CONFIG) \
 	  flow/txc_tile/pins.tcl flow/txc_tile/macros.tcl flow/txc_tile/pdn.tcl $(FLOORPLAN_FLOW),$(LAYOUT_SETTINGS), \
-	  $(addprefix $(TILE_RESULTS)/,2_floorplan.odb 2_floorplan.sdc))
+	  $(addprefix $(TILE_RESULTS)/,2_floorplan.odb 2_floorplan.sdc),$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/floorplan.inputs.sha1: $(TILE_RESULTS)/floorplan.stamp
 	$(ORFS_TILE) do-1_synth do-floorplan
@@ -96,7 +105,7 @@ $(TILE_RESULTS)/floorplan.inputs.sha1: $(TILE_RESULTS)/floorplan.stamp
 
 $(TILE_RESULTS)/global_place.stamp: $(TILE_RESULTS)/floorplan.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) $(TILE_CONFIG) \
-	  $(GLOBAL_PLACE_FLOW),$(LAYOUT_SETTINGS),$(TILE_RESULTS)/3_3_place_gp.odb)
+	  $(GLOBAL_PLACE_FLOW),$(LAYOUT_SETTINGS),$(TILE_RESULTS)/3_3_place_gp.odb,$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/global_place.inputs.sha1: $(TILE_RESULTS)/global_place.stamp
 	$(ORFS_TILE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -104,7 +113,7 @@ $(TILE_RESULTS)/global_place.inputs.sha1: $(TILE_RESULTS)/global_place.stamp
 
 $(TILE_RESULTS)/place.stamp: $(TILE_RESULTS)/global_place.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,3_3_place_gp.odb 2_floorplan.sdc) $(TILE_CONFIG) \
-	  $(PLACE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,3_place.odb 3_place.sdc))
+	  $(PLACE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,3_place.odb 3_place.sdc),$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/place.inputs.sha1: $(TILE_RESULTS)/place.stamp
 	$(ORFS_TILE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -112,7 +121,7 @@ $(TILE_RESULTS)/place.inputs.sha1: $(TILE_RESULTS)/place.stamp
 
 $(TILE_RESULTS)/cts.stamp: $(TILE_RESULTS)/place.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,3_place.odb 3_place.sdc) $(TILE_CONFIG) $(TILE_SDC) \
-	  $(CTS_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,4_cts.odb 4_cts.sdc))
+	  $(CTS_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,4_cts.odb 4_cts.sdc),$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/cts.inputs.sha1: $(TILE_RESULTS)/cts.stamp
 	$(ORFS_TILE) do-cts
@@ -120,7 +129,7 @@ $(TILE_RESULTS)/cts.inputs.sha1: $(TILE_RESULTS)/cts.stamp
 
 $(TILE_RESULTS)/global_route.stamp: $(TILE_RESULTS)/cts.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,4_cts.odb 4_cts.sdc) $(TILE_CONFIG) $(TILE_SDC) \
-	  $(GLOBAL_ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide))
+	  $(GLOBAL_ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide),$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/global_route.inputs.sha1: $(TILE_RESULTS)/global_route.stamp
 	$(ORFS_TILE) do-5_1_grt
@@ -128,7 +137,7 @@ $(TILE_RESULTS)/global_route.inputs.sha1: $(TILE_RESULTS)/global_route.stamp
 
 $(TILE_RESULTS)/route.stamp: $(TILE_RESULTS)/global_route.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide) $(TILE_CONFIG) $(TILE_SDC) \
-	  $(ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,5_route.odb 5_route.sdc))
+	  $(ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,5_route.odb 5_route.sdc),$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/route.inputs.sha1: $(TILE_RESULTS)/route.stamp
 	$(ORFS_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -141,7 +150,7 @@ TILE_FINAL := $(addprefix $(TILE_RESULTS)/6_final.,odb def v spef sdc gds)
 
 $(TILE_RESULTS)/finish.stamp: $(TILE_RESULTS)/route.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,5_route.odb 5_route.sdc) $(TILE_CONFIG),$(LAYOUT_SETTINGS), \
-	  $(TILE_FINAL) $(TILE_WORK)/final.def $(TILE_WORK)/final.gds)
+	  $(TILE_FINAL) $(TILE_WORK)/final.def $(TILE_WORK)/final.gds,$(FINISH_INSTALLED))
 
 $(TILE_RESULTS)/finish.inputs.sha1: $(TILE_RESULTS)/finish.stamp
 	$(ORFS_TILE) do-finish do-gds
@@ -153,28 +162,28 @@ $(TILE_RESULTS)/finish.inputs.sha1: $(TILE_RESULTS)/finish.stamp
 TILE_REPORT_READS := flow/common/report_stage.tcl $(TILE_SDC)
 
 $(TILE_RESULTS)/place_reports.stamp: $(TILE_RESULTS)/place.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TILE_RESULTS)/3_place.odb $(TILE_REPORT_READS),,)
+	+@$(call stage_stamp,$(TILE_RESULTS)/3_place.odb $(TILE_REPORT_READS),,,$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/place_reports.inputs.sha1: $(TILE_RESULTS)/place_reports.stamp
 	$(call report_stage,3_place,$(ORFS_TILE),$(TILE_SDC))
 	cp $< $@
 
 $(TILE_RESULTS)/cts_reports.stamp: $(TILE_RESULTS)/cts.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TILE_RESULTS)/4_cts.odb $(TILE_REPORT_READS),,)
+	+@$(call stage_stamp,$(TILE_RESULTS)/4_cts.odb $(TILE_REPORT_READS),,,$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/cts_reports.inputs.sha1: $(TILE_RESULTS)/cts_reports.stamp
 	$(call report_stage,4_cts,$(ORFS_TILE),$(TILE_SDC))
 	cp $< $@
 
 $(TILE_RESULTS)/route_reports.stamp: $(TILE_RESULTS)/route.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TILE_RESULTS)/5_route.odb $(TILE_REPORT_READS),,)
+	+@$(call stage_stamp,$(TILE_RESULTS)/5_route.odb $(TILE_REPORT_READS),,,$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/route_reports.inputs.sha1: $(TILE_RESULTS)/route_reports.stamp
 	$(call report_stage,5_route,$(ORFS_TILE),$(TILE_SDC))
 	cp $< $@
 
 $(TILE_RESULTS)/finish_reports.stamp: $(TILE_RESULTS)/finish.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TILE_RESULTS)/6_final.odb $(TILE_REPORT_READS) constraints/txc_tile.shift.sdc,,)
+	+@$(call stage_stamp,$(TILE_RESULTS)/6_final.odb $(TILE_REPORT_READS) constraints/txc_tile.shift.sdc,,,$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/finish_reports.inputs.sha1: $(TILE_RESULTS)/finish_reports.stamp
 	$(call report_stage,6_final,$(ORFS_TILE),$(TILE_SDC) constraints/txc_tile.shift.sdc)
@@ -192,7 +201,7 @@ TILE_VIEW_FILES := $(addprefix $(TILE_VIEWS)/txc_tile,.lef _slow.lib _fast.lib _
 
 $(TILE_VIEWS).stamp: $(TILE_RESULTS)/finish.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/6_final.,odb gds v spef) $(TILE_CONFIG) flow/common/views.tcl \
-	  $(TILE_SDC) constraints/txc_tile.shift.sdc,,$(TILE_VIEW_FILES) $(addprefix $(TILE_VIEWS)/txc_tile.,gds v spef))
+	  $(TILE_SDC) constraints/txc_tile.shift.sdc,,$(TILE_VIEW_FILES) $(addprefix $(TILE_VIEWS)/txc_tile.,gds v spef),$(LAYOUT_INSTALLED))
 
 $(TILE_VIEWS).inputs.sha1: $(TILE_VIEWS).stamp
 	for corner in typical fast slow; do \
@@ -232,7 +241,8 @@ $(TOP_RESULTS)/netlist.inputs.sha1: $(TOP_RESULTS)/netlist.stamp
 $(TOP_RESULTS)/floorplan.stamp: $(TOP_RESULTS)/netlist.inputs.sha1 $(TILE_VIEWS).inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc) $(TOP_CONFIG) $(TILE_VIEW_FILES) \
 	  flow/perak_txc/pins.tcl flow/perak_txc/tiles.tcl flow/perak_txc/tile_sites.tcl flow/perak_txc/pdn.tcl \
-	  tools/layout_settings.tcl $(FLOORPLAN_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TOP_RESULTS)/,2_floorplan.odb 2_floorplan.sdc))
+	  tools/layout_settings.tcl $(FLOORPLAN_FLOW),$(LAYOUT_SETTINGS), \
+	  $(addprefix $(TOP_RESULTS)/,2_floorplan.odb 2_floorplan.sdc),$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/floorplan.inputs.sha1: $(TOP_RESULTS)/floorplan.stamp
 	$(ORFS_TOP) do-1_synth do-floorplan
@@ -240,7 +250,7 @@ $(TOP_RESULTS)/floorplan.inputs.sha1: $(TOP_RESULTS)/floorplan.stamp
 
 $(TOP_RESULTS)/global_place.stamp: $(TOP_RESULTS)/floorplan.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) $(TOP_CONFIG) $(TILE_VIEW_FILES) \
-	  $(GLOBAL_PLACE_FLOW),$(LAYOUT_SETTINGS),$(TOP_RESULTS)/3_3_place_gp.odb)
+	  $(GLOBAL_PLACE_FLOW),$(LAYOUT_SETTINGS),$(TOP_RESULTS)/3_3_place_gp.odb,$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/global_place.inputs.sha1: $(TOP_RESULTS)/global_place.stamp
 	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -248,7 +258,7 @@ $(TOP_RESULTS)/global_place.inputs.sha1: $(TOP_RESULTS)/global_place.stamp
 
 $(TOP_RESULTS)/place.stamp: $(TOP_RESULTS)/global_place.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,3_3_place_gp.odb 2_floorplan.sdc) $(TOP_CONFIG) $(TILE_VIEW_FILES) \
-	  $(PLACE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TOP_RESULTS)/,3_place.odb 3_place.sdc))
+	  $(PLACE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TOP_RESULTS)/,3_place.odb 3_place.sdc),$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/place.inputs.sha1: $(TOP_RESULTS)/place.stamp
 	$(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
@@ -256,7 +266,7 @@ $(TOP_RESULTS)/place.inputs.sha1: $(TOP_RESULTS)/place.stamp
 
 $(TOP_RESULTS)/cts.stamp: $(TOP_RESULTS)/place.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,3_place.odb 3_place.sdc) $(TOP_CONFIG) $(TILE_VIEW_FILES) $(TOP_SDC) \
-	  $(CTS_FLOW),$(LAYOUT_SETTINGS) CTS_ARGS=$(TOP_CTS_ARGS),$(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc))
+	  $(CTS_FLOW),$(LAYOUT_SETTINGS) CTS_ARGS=$(TOP_CTS_ARGS),$(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc),$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/cts.inputs.sha1: $(TOP_RESULTS)/cts.stamp
 	$(ORFS_TOP) do-cts
@@ -268,7 +278,7 @@ spine-top: cts-top
 
 $(TOP_RESULTS)/global_route.stamp: $(TOP_RESULTS)/cts.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc) $(TOP_CONFIG) $(TILE_VIEW_FILES) $(TOP_SDC) \
-	  $(GLOBAL_ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide))
+	  $(GLOBAL_ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide),$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/global_route.inputs.sha1: $(TOP_RESULTS)/global_route.stamp
 	$(ORFS_TOP) do-5_1_grt
@@ -285,7 +295,7 @@ ROUTED_SESSIONS := 1_slow 1_fast 2_slow 2_fast 3_slow
 $(TOP_RESULTS)/route.stamp: $(TOP_RESULTS)/global_route.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide) $(TOP_CONFIG) $(TILE_VIEW_FILES) \
 	  $(TOP_SDC) $(TOP_ROUTE_FLOW),$(LAYOUT_SETTINGS) ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS) ROUTED_SESSIONS=$(ROUTED_SESSIONS), \
-	  $(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc))
+	  $(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc),$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/route.inputs.sha1: $(TOP_RESULTS)/route.stamp
 	$(ORFS_TOP) do-5_2_route
@@ -300,7 +310,7 @@ TOP_FINAL := $(addprefix $(TOP_RESULTS)/6_final.,odb def v spef sdc gds)
 
 $(TOP_RESULTS)/finish.stamp: $(TOP_RESULTS)/route.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc) $(TOP_CONFIG) $(TILE_VIEW_FILES) \
-	  $(TILE_VIEWS)/txc_tile.gds,$(LAYOUT_SETTINGS),$(TOP_FINAL) $(TOP_WORK)/final.def $(TOP_WORK)/final.gds)
+	  $(TILE_VIEWS)/txc_tile.gds,$(LAYOUT_SETTINGS),$(TOP_FINAL) $(TOP_WORK)/final.def $(TOP_WORK)/final.gds,$(FINISH_INSTALLED))
 
 $(TOP_RESULTS)/finish.inputs.sha1: $(TOP_RESULTS)/finish.stamp
 	$(ORFS_TOP) do-finish do-gds
@@ -314,7 +324,7 @@ report_endpoints = $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/perak_txc/endpoint_
   REPORT_SDC=$(CURDIR)/$(TOP_SDC) CORNERS=slow RUN_LOG_NAME_STEM=$(1)_endpoints
 
 $(TOP_RESULTS)/place_reports.stamp: $(TOP_RESULTS)/place.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_REPORT_READS) flow/perak_txc/endpoint_report.tcl,,)
+	+@$(call stage_stamp,$(TOP_RESULTS)/3_place.odb $(TOP_REPORT_READS) flow/perak_txc/endpoint_report.tcl,,,$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/place_reports.inputs.sha1: $(TOP_RESULTS)/place_reports.stamp
 	$(call report_stage,3_place,$(ORFS_TOP),$(TOP_SDC))
@@ -322,7 +332,7 @@ $(TOP_RESULTS)/place_reports.inputs.sha1: $(TOP_RESULTS)/place_reports.stamp
 	cp $< $@
 
 $(TOP_RESULTS)/cts_reports.stamp: $(TOP_RESULTS)/cts.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_REPORT_READS) flow/perak_txc/endpoint_report.tcl,,)
+	+@$(call stage_stamp,$(TOP_RESULTS)/4_cts.odb $(TOP_REPORT_READS) flow/perak_txc/endpoint_report.tcl,,,$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/cts_reports.inputs.sha1: $(TOP_RESULTS)/cts_reports.stamp
 	$(call report_stage,4_cts,$(ORFS_TOP),$(TOP_SDC))
@@ -330,7 +340,7 @@ $(TOP_RESULTS)/cts_reports.inputs.sha1: $(TOP_RESULTS)/cts_reports.stamp
 	cp $< $@
 
 $(TOP_RESULTS)/route_reports.stamp: $(TOP_RESULTS)/route.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_REPORT_READS) flow/perak_txc/endpoint_report.tcl,,)
+	+@$(call stage_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_REPORT_READS) flow/perak_txc/endpoint_report.tcl,,,$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/route_reports.inputs.sha1: $(TOP_RESULTS)/route_reports.stamp
 	$(call report_stage,5_route,$(ORFS_TOP),$(TOP_SDC))
@@ -338,7 +348,7 @@ $(TOP_RESULTS)/route_reports.inputs.sha1: $(TOP_RESULTS)/route_reports.stamp
 	cp $< $@
 
 $(TOP_RESULTS)/finish_reports.stamp: $(TOP_RESULTS)/finish.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_REPORT_READS) constraints/perak_txc.shift.sdc,,)
+	+@$(call stage_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_REPORT_READS) constraints/perak_txc.shift.sdc,,,$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/finish_reports.inputs.sha1: $(TOP_RESULTS)/finish_reports.stamp
 	$(call report_stage,6_final,$(ORFS_TOP),$(TOP_SDC) constraints/perak_txc.shift.sdc)
@@ -355,7 +365,7 @@ TOP_VIEWS := $(TOP_WORK)/views
 $(TOP_VIEWS).stamp: $(TOP_RESULTS)/finish.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/6_final.,odb gds v spef) $(TOP_CONFIG) $(TILE_VIEW_FILES) \
 	  flow/common/views.tcl $(TOP_SDC) constraints/perak_txc.shift.sdc,, \
-	  $(addprefix $(TOP_VIEWS)/perak_txc,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef))
+	  $(addprefix $(TOP_VIEWS)/perak_txc,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef),$(LAYOUT_INSTALLED))
 
 $(TOP_VIEWS).inputs.sha1: $(TOP_VIEWS).stamp
 	for corner in typical fast slow; do \
@@ -380,7 +390,7 @@ ci-flow: $(TILE_PLACED).inputs.sha1
 	  STAGE_ODB=3_3_place_gp.odb STAGE_SDC=2_floorplan.sdc CHECK_SDC=$(CURDIR)/$(TILE_SDC)
 
 $(TILE_PLACED).stamp: $(TILE_RESULTS)/global_place.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TILE_RESULTS)/3_3_place_gp.odb,,$(TILE_PLACED).def)
+	+@$(call stage_stamp,$(TILE_RESULTS)/3_3_place_gp.odb,,$(TILE_PLACED).def,$(DEF_INSTALLED))
 
 $(TILE_PLACED).inputs.sha1: $(TILE_PLACED).stamp
 	ODB_FILE=$(TILE_RESULTS)/3_3_place_gp.odb DEF_FILE=$(abspath $(TILE_PLACED).def) \
@@ -392,7 +402,7 @@ $(TILE_PLACED).def: $(TILE_PLACED).inputs.sha1 ;
 TOP_PLACED := $(BUILD)/perak_txc/placed
 
 $(TOP_PLACED).stamp: $(TOP_RESULTS)/place.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TOP_RESULTS)/3_place.odb,,$(TOP_PLACED).def)
+	+@$(call stage_stamp,$(TOP_RESULTS)/3_place.odb,,$(TOP_PLACED).def,$(DEF_INSTALLED))
 
 $(TOP_PLACED).inputs.sha1: $(TOP_PLACED).stamp
 	ODB_FILE=$(TOP_RESULTS)/3_place.odb DEF_FILE=$(abspath $(TOP_PLACED).def) \
@@ -427,7 +437,8 @@ TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/perak_txc/eco
 TOP_ECO_VIEWS := $(TOP_WORK)/eco_views
 
 $(TILE_ECO_SYNTH).stamp: $(ECO_SRC).inputs.sha1 FORCE
-	+@$(call stage_stamp,$(ECO_RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(TILE_PARAMETERS),$(TILE_ECO_SYNTH)/txc_tile.v)
+	+@$(call stage_stamp,$(ECO_RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(TILE_PARAMETERS), \
+	  $(TILE_ECO_SYNTH)/txc_tile.v,$(SYNTHESIS_INSTALLED))
 
 $(TILE_ECO_SYNTH).inputs.sha1: $(TILE_ECO_SYNTH).stamp
 	mkdir -p $(TILE_ECO_SYNTH)
@@ -436,7 +447,8 @@ $(TILE_ECO_SYNTH).inputs.sha1: $(TILE_ECO_SYNTH).stamp
 	cp $< $@
 
 $(TOP_ECO_SYNTH).stamp: $(ECO_SRC).inputs.sha1 $(TILE_ECO_VIEWS).inputs.sha1 FORCE
-	+@$(call stage_stamp,$(ECO_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TILE_ECO_VIEWS)/txc_tile_slow.lib,,$(TOP_ECO_SYNTH)/perak_txc.v)
+	+@$(call stage_stamp,$(ECO_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TILE_ECO_VIEWS)/txc_tile_slow.lib,, \
+	  $(TOP_ECO_SYNTH)/perak_txc.v,$(SYNTHESIS_INSTALLED))
 
 $(TOP_ECO_SYNTH).inputs.sha1: $(TOP_ECO_SYNTH).stamp
 	mkdir -p $(TOP_ECO_SYNTH)
@@ -453,7 +465,8 @@ ECO_EDIT_FLOW := flow/common/eco_edit.tcl flow/common/constraints.tcl
 
 $(TILE_ECO_RESULTS)/edit.stamp: $(TILE_RESULTS)/finish.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/5_route.sdc $(TILE_CONFIG) $(TILE_SDC) \
-	  flow/txc_tile/eco.tcl $(ECO_EDIT_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_ECO_RESULTS)/,5_route.odb 5_route.sdc))
+	  flow/txc_tile/eco.tcl $(ECO_EDIT_FLOW),$(LAYOUT_SETTINGS), \
+	  $(addprefix $(TILE_ECO_RESULTS)/,5_route.odb 5_route.sdc),$(LAYOUT_INSTALLED))
 
 $(TILE_ECO_RESULTS)/edit.inputs.sha1: $(TILE_ECO_RESULTS)/edit.stamp
 	cp $(TILE_RESULTS)/5_route.sdc $(TILE_ECO_RESULTS)/5_route.sdc
@@ -462,7 +475,8 @@ $(TILE_ECO_RESULTS)/edit.inputs.sha1: $(TILE_ECO_RESULTS)/edit.stamp
 
 $(TILE_ECO_RESULTS)/finish.stamp: $(TILE_ECO_RESULTS)/edit.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_ECO_RESULTS)/,5_route.odb 5_route.sdc) $(TILE_CONFIG),$(LAYOUT_SETTINGS), \
-	  $(addprefix $(TILE_ECO_RESULTS)/6_final.,odb def v spef sdc gds) $(TILE_WORK)/eco_final.def $(TILE_WORK)/eco_final.gds)
+	  $(addprefix $(TILE_ECO_RESULTS)/6_final.,odb def v spef sdc gds) \
+	  $(TILE_WORK)/eco_final.def $(TILE_WORK)/eco_final.gds,$(FINISH_INSTALLED))
 
 $(TILE_ECO_RESULTS)/finish.inputs.sha1: $(TILE_ECO_RESULTS)/finish.stamp
 	$(ORFS_TILE_ECO) do-finish do-gds
@@ -471,7 +485,7 @@ $(TILE_ECO_RESULTS)/finish.inputs.sha1: $(TILE_ECO_RESULTS)/finish.stamp
 	cp $< $@
 
 $(TILE_ECO_RESULTS)/finish_reports.stamp: $(TILE_ECO_RESULTS)/finish.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TILE_ECO_RESULTS)/6_final.odb $(TILE_REPORT_READS) constraints/txc_tile.shift.sdc,,)
+	+@$(call stage_stamp,$(TILE_ECO_RESULTS)/6_final.odb $(TILE_REPORT_READS) constraints/txc_tile.shift.sdc,,,$(LAYOUT_INSTALLED))
 
 $(TILE_ECO_RESULTS)/finish_reports.inputs.sha1: $(TILE_ECO_RESULTS)/finish_reports.stamp
 	$(call report_stage,6_final,$(ORFS_TILE_ECO),$(TILE_SDC) constraints/txc_tile.shift.sdc)
@@ -481,7 +495,8 @@ finish-tile-eco: $(TILE_ECO_RESULTS)/finish.inputs.sha1 $(TILE_ECO_RESULTS)/fini
 
 $(TILE_ECO_VIEWS).stamp: $(TILE_ECO_RESULTS)/finish.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_ECO_RESULTS)/6_final.,odb gds v spef) $(TILE_CONFIG) flow/common/views.tcl \
-	  $(TILE_SDC) constraints/txc_tile.shift.sdc,,$(TILE_ECO_VIEW_FILES) $(addprefix $(TILE_ECO_VIEWS)/txc_tile.,gds v spef))
+	  $(TILE_SDC) constraints/txc_tile.shift.sdc,,$(TILE_ECO_VIEW_FILES) \
+	  $(addprefix $(TILE_ECO_VIEWS)/txc_tile.,gds v spef),$(LAYOUT_INSTALLED))
 
 $(TILE_ECO_VIEWS).inputs.sha1: $(TILE_ECO_VIEWS).stamp
 	for corner in typical fast slow; do \
@@ -501,7 +516,8 @@ ORFS_TOP_ECO = $(ORFS_TOP) FLOW_VARIANT=eco TILE_VIEWS=$(TILE_ECO_VIEWS)
 
 $(TOP_ECO_RESULTS)/edit.stamp: $(TOP_RESULTS)/finish.inputs.sha1 $(TILE_ECO_VIEWS).inputs.sha1 FORCE
 	+@$(call stage_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_route.sdc $(TOP_CONFIG) $(TOP_SDC) $(TILE_ECO_VIEW_FILES) \
-	  flow/perak_txc/eco.tcl $(ECO_EDIT_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc))
+	  flow/perak_txc/eco.tcl $(ECO_EDIT_FLOW),$(LAYOUT_SETTINGS), \
+	  $(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc),$(LAYOUT_INSTALLED))
 
 $(TOP_ECO_RESULTS)/edit.inputs.sha1: $(TOP_ECO_RESULTS)/edit.stamp
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
@@ -511,7 +527,8 @@ $(TOP_ECO_RESULTS)/edit.inputs.sha1: $(TOP_ECO_RESULTS)/edit.stamp
 $(TOP_ECO_RESULTS)/finish.stamp: $(TOP_ECO_RESULTS)/edit.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc) $(TOP_CONFIG) $(TILE_ECO_VIEW_FILES) \
 	  $(TILE_ECO_VIEWS)/txc_tile.gds,$(LAYOUT_SETTINGS), \
-	  $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb def v spef sdc gds) $(TOP_WORK)/eco_final.def $(TOP_WORK)/eco_final.gds)
+	  $(addprefix $(TOP_ECO_RESULTS)/6_final.,odb def v spef sdc gds) \
+	  $(TOP_WORK)/eco_final.def $(TOP_WORK)/eco_final.gds,$(FINISH_INSTALLED))
 
 $(TOP_ECO_RESULTS)/finish.inputs.sha1: $(TOP_ECO_RESULTS)/finish.stamp
 	$(ORFS_TOP_ECO) do-finish do-gds
@@ -521,7 +538,7 @@ $(TOP_ECO_RESULTS)/finish.inputs.sha1: $(TOP_ECO_RESULTS)/finish.stamp
 
 $(TOP_ECO_RESULTS)/finish_reports.stamp: $(TOP_ECO_RESULTS)/finish.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(TOP_ECO_RESULTS)/6_final.odb flow/common/report_stage.tcl $(TOP_SDC) $(TILE_ECO_VIEW_FILES) \
-	  constraints/perak_txc.shift.sdc,,)
+	  constraints/perak_txc.shift.sdc,,,$(LAYOUT_INSTALLED))
 
 $(TOP_ECO_RESULTS)/finish_reports.inputs.sha1: $(TOP_ECO_RESULTS)/finish_reports.stamp
 	$(call report_stage,6_final,$(ORFS_TOP_ECO),$(TOP_SDC) constraints/perak_txc.shift.sdc)
@@ -532,7 +549,7 @@ finish-top-eco: $(TOP_ECO_RESULTS)/finish.inputs.sha1 $(TOP_ECO_RESULTS)/finish_
 $(TOP_ECO_VIEWS).stamp: $(TOP_ECO_RESULTS)/finish.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_ECO_RESULTS)/6_final.,odb gds v spef) $(TOP_CONFIG) $(TILE_ECO_VIEW_FILES) \
 	  flow/common/views.tcl $(TOP_SDC) constraints/perak_txc.shift.sdc,, \
-	  $(addprefix $(TOP_ECO_VIEWS)/perak_txc,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef))
+	  $(addprefix $(TOP_ECO_VIEWS)/perak_txc,.lef _slow.lib _fast.lib _typical.lib .gds .v .spef),$(LAYOUT_INSTALLED))
 
 $(TOP_ECO_VIEWS).inputs.sha1: $(TOP_ECO_VIEWS).stamp
 	for corner in typical fast slow; do \
