@@ -30,6 +30,7 @@ TILE_SYNTH := $(BUILD)/txc_tile/synth
 TOP_SYNTH := $(BUILD)/perak_txc/synth
 TILE_SDC := constraints/txc_tile.func.sdc
 TOP_SDC := constraints/perak_txc.func.sdc
+TILE_LAYOUT_SDC := constraints/txc_tile.layout.sdc
 TILE_PARAMETERS := $(if $(SEARCH_OFFSETS),SEARCH_OFFSETS=$(SEARCH_OFFSETS))
 
 $(TILE_SYNTH).stamp: FORCE
@@ -70,11 +71,11 @@ done
 
 # hooks that each layout stage reads besides its level's config.mk, and the settings of every stage
 FLOORPLAN_FLOW := flow/common/scan.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
-GLOBAL_PLACE_FLOW := flow/common/scan.tcl flow/common/scan_stitch.tcl
+GLOBAL_PLACE_FLOW := flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 PLACE_FLOW := flow/common/place_repair.tcl
-CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl
-GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl
-ROUTE_FLOW := flow/common/post_route.tcl flow/common/constraints.tcl
+CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
+GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
+ROUTE_FLOW := flow/common/post_route.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
 TOP_ROUTE_FLOW := flow/perak_txc/routed_repair.tcl flow/common/constraints.tcl
 LAYOUT_SETTINGS := DONT_USE_CELLS=$(DONT_USE)
 
@@ -87,10 +88,10 @@ ORFS_TILE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
 $(TILE_RESULTS)/netlist.stamp: $(TILE_SYNTH).inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TILE_SYNTH)/txc_tile.v $(TILE_SDC),,$(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc)
+	+@$(call stage_stamp,$(TILE_SYNTH)/txc_tile.v $(TILE_SDC) $(TILE_LAYOUT_SDC),,$(TILE_RESULTS)/1_2_yosys.v $(TILE_RESULTS)/1_2_yosys.sdc)
 
 $(TILE_RESULTS)/netlist.inputs.sha1: $(TILE_RESULTS)/netlist.stamp
-	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	cat $(TILE_SDC) $(TILE_LAYOUT_SDC) > $(TILE_RESULTS)/1_2_yosys.sdc
 	cp $(TILE_SYNTH)/txc_tile.v $(TILE_RESULTS)/1_2_yosys.v
 	cp $< $@
 
@@ -105,7 +106,7 @@ $(TILE_RESULTS)/floorplan.inputs.sha1: $(TILE_RESULTS)/floorplan.stamp
 
 $(TILE_RESULTS)/global_place.stamp: $(TILE_RESULTS)/floorplan.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) $(TILE_CONFIG) \
-	  $(GLOBAL_PLACE_FLOW),$(LAYOUT_SETTINGS),$(TILE_RESULTS)/3_3_place_gp.odb,$(LAYOUT_INSTALLED))
+	  $(GLOBAL_PLACE_FLOW) flow/txc_tile/spares.tcl,$(LAYOUT_SETTINGS),$(TILE_RESULTS)/3_3_place_gp.odb,$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/global_place.inputs.sha1: $(TILE_RESULTS)/global_place.stamp
 	$(ORFS_TILE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
@@ -250,7 +251,7 @@ $(TOP_RESULTS)/floorplan.inputs.sha1: $(TOP_RESULTS)/floorplan.stamp
 
 $(TOP_RESULTS)/global_place.stamp: $(TOP_RESULTS)/floorplan.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,2_floorplan.odb 2_floorplan.sdc) $(TOP_CONFIG) $(TILE_VIEW_FILES) \
-	  $(GLOBAL_PLACE_FLOW),$(LAYOUT_SETTINGS),$(TOP_RESULTS)/3_3_place_gp.odb,$(LAYOUT_INSTALLED))
+	  $(GLOBAL_PLACE_FLOW) flow/perak_txc/spares.tcl,$(LAYOUT_SETTINGS),$(TOP_RESULTS)/3_3_place_gp.odb,$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/global_place.inputs.sha1: $(TOP_RESULTS)/global_place.stamp
 	$(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
