@@ -45,6 +45,7 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SPARES_TCL = $(TOP_FLOW)/spares.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
@@ -65,9 +66,3 @@ export HOLD_SLACK_MARGIN = -1
 # are the 5 ps aim plus that.
 export ROUTED_SETUP_MARGIN = 12
 export ROUTED_HOLD_MARGIN = 12
-
-# second revision
-# Its repair mends only what the change breaks. With both corners in one session a repair at a margin
-# took on the decoder ports' own thin slack and changed 2,429 cells, far over the change's 1%.
-export ECO_SETUP_MARGIN = 0
-export ECO_HOLD_MARGIN = 0

@@ -10,6 +10,8 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(TILE_BUILD)/synth/txc_tile.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/txc_tile.func.sdc
 export FUNC_SDC = $(SDC_FILE)
+# The layout's own margin on the overrun rule (constraints/txc_tile.layout.sdc) comes on top.
+export LAYOUT_SDC = $(PROJECT_ROOT)/constraints/txc_tile.layout.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 # The kit ships no layout for the SRAM, so the GDS merge leaves its cell empty.
@@ -42,6 +44,7 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export SPARES_TCL = $(TILE_FLOW)/spares.tcl
 export POST_RESIZE_TCL = $(PROJECT_ROOT)/flow/common/place_repair.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
@@ -58,9 +61,3 @@ export HOLD_SLACK_MARGIN = 20
 # routing
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_route.tcl
 export ROUTED_HOLD_MARGIN = 10
-
-# second revision
-# Setup is repaired to the flow's margin, because the overrun rule reaches the flag flops late. Hold is
-# repaired only where the change breaks it, since the signed-off layout holds every path at its margin.
-export ECO_SETUP_MARGIN = 10
-export ECO_HOLD_MARGIN = 0
