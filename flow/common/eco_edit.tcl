@@ -2,7 +2,6 @@
 
 set ::eco_block [ord::get_db_block]
 set ::eco_touched {}
-set ::eco_added {}
 
 proc eco_inst {name} {
   set inst [$::eco_block findInst $name]
@@ -29,7 +28,7 @@ proc eco_driver {net} {
   error "[$net getName] has no driving cell"
 }
 
-# a register's true output: the inverter already on its QN, else a new one
+# a register's true output: the inverter already on its QN, else a spare one beside the register
 proc eco_true {flop name} {
   set inverted [eco_net $flop QN]
   foreach iterm [$inverted getITerms] {
@@ -39,44 +38,108 @@ proc eco_true {flop name} {
     }
   }
   set net [eco_new_net $name]
-  eco_gate $name INVx1_ASAP7_75t_R [list A $inverted] [list Y $net]
+  eco_spare $name INV [list A $inverted] [list Y $net] [list $flop]
   return $net
+}
+
+# spare cells whose inputs are all still on their cluster's tie net
+proc eco_spare_function {master} {
+  regexp {^(.*?)x[0-9p]+_} [$master getName] -> function
+  return $function
+}
+
+proc eco_free_spares {function clusters} {
+  set free {}
+  foreach inst [$::eco_block getInsts] {
+    if {[lsearch -exact $::eco_used $inst] >= 0} continue
+    if {![string match spare_* [$inst getName]]} continue
+    set member [expr {$clusters eq {}}]
+    foreach cluster $clusters {
+      if {[string match spare_${cluster}_* [$inst getName]]} {
+        set member 1
+      }
+    }
+    if {!$member} continue
+    if {[eco_spare_function [$inst getMaster]] ne $function} continue
+    set tied 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![string match spare_*_tie [[$iterm getNet] getName]]} {
+        set tied 0
+      }
+    }
+    if {$tied} {
+      lappend free $inst
+    }
+  }
+  return $free
+}
+
+proc eco_center {objects} {
+  set x 0
+  set y 0
+  foreach object $objects {
+    set box [$object getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / [llength $objects]}] [expr {$y / [llength $objects]}]]
+}
+
+# A gate of the change is the free spare of its function nearest to the given cells, in the named
+# clusters if any are given. Only its pins are rewired: its inputs leave the tie net and its output,
+# open until now, drives the new net.
+set ::eco_used {}
+
+proc eco_spare {name function pins output near {clusters {}}} {
+  lassign [eco_center $near] x y
+  set best ""
+  foreach inst [eco_free_spares $function $clusters] {
+    lassign [eco_center [list $inst]] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare $function for $name"
+  }
+  $best setDoNotTouch 0
+  foreach {pin net} [concat $pins $output] {
+    set iterm [$best findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      $old setDoNotTouch 0
+      $iterm disconnect
+      eco_touch $old
+    }
+    $iterm connect $net
+    eco_touch $net
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isInputSignal] && [string match spare_*_tie [[$iterm getNet] getName]]} {
+      error "$name leaves [$best getName]/[[$iterm getMTerm] getName] tied"
+    }
+  }
+  $best setDoNotTouch 1
+  lappend ::eco_used $best
+  puts [format "%-28s %-32s %-26s %5.1f um from its cells" $name [$best getName] [[$best getMaster] getName] \
+    [expr {[ord::dbu_to_microns $best_distance]}]]
+  return $best
+}
+
+# The edit's wires only: every net that it touched is routed again and the rest are left as they are.
+proc eco_route {} {
+  global_route -start_incremental
+  eco_reroute
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }
 
 proc eco_touch {net} {
   if {[lsearch -exact $::eco_touched $net] < 0} {
     lappend ::eco_touched $net
   }
-}
-
-# A new cell (u_NAME) is placed at the middle of the cells that it connects, for the legalizer to settle.
-proc eco_gate {name master pins output} {
-  set inst [odb::dbInst_create $::eco_block [[ord::get_db] findMaster $master] u_$name]
-  if {$inst eq "NULL"} {
-    error "cell $name of $master not made"
-  }
-  set x 0
-  set y 0
-  set count 0
-  foreach {pin net} [concat $pins $output] {
-    [$inst findITerm $pin] connect $net
-    eco_touch $net
-    foreach iterm [$net getITerms] {
-      set other [$iterm getInst]
-      if {$other ne $inst && [$other isPlaced]} {
-        set box [$other getBBox]
-        incr x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr y [expr {([$box yMin] + [$box yMax]) / 2}]
-        incr count
-      }
-    }
-  }
-  if {$count > 0} {
-    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
-  }
-  $inst setPlacementStatus PLACED
-  lappend ::eco_added $inst
-  return $inst
 }
 
 proc eco_new_net {name} {
@@ -99,21 +162,6 @@ proc eco_cut {inst pin name} {
   return [list $old $net]
 }
 
-# Only the new cells move: every other cell is locked while the legalizer runs.
-proc eco_legalize {} {
-  set locked {}
-  foreach inst [$::eco_block getInsts] {
-    if {[lsearch -exact $::eco_added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
-
 proc eco_reroute {} {
   foreach net $::eco_touched {
     set wire [$net getWire]
@@ -132,41 +180,4 @@ proc eco_extract {name} {
   }
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
-}
-
-# Timing repair on the routed design. The cells that the repair adds or resizes are legalized with every
-# other cell locked, and the nets on their pins are routed again.
-proc eco_repair {setup_margin hold_margin} {
-  set before [dict create]
-  foreach inst [$::eco_block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-  }
-  # The repair runs only below its margin, because the router's hold repair also pads ends that meet
-  # hold narrowly, which on the top's routed layout changed 706 cells where none missed.
-  global_route -start_incremental
-  if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -verbose
-  }
-  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
-  }
-  set changed {}
-  foreach inst [$::eco_block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      lappend changed $inst
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$iterm isSpecial] && [$net getSigType] eq "SIGNAL"} {
-          eco_touch $net
-        }
-      }
-    }
-  }
-  puts "timing repair: [llength $changed] cells added or resized"
-  set ::eco_added [concat $::eco_added $changed]
-  eco_legalize
-  eco_reroute
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }

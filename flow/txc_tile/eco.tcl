@@ -4,11 +4,10 @@ read_db $::env(ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+# The edit is timed by the functional constraints alone, without the layout's margin on the overrun rule.
+unset -nocomplain ::env(LAYOUT_SDC)
 source [file join [file dirname [file normalize [info script]]] .. common constraints.tcl]
 source [file join [file dirname [file normalize [info script]]] .. common eco_edit.tcl]
-
-remove_fillers
-global_route -start_incremental
 
 # overrun rule of each lane for a write in this cycle or the next
 # The buffer's rule (backlog bit 7) is the full adder's sum at its overrun flop's D gate. It arrives
@@ -22,8 +21,9 @@ foreach lane {0 1 2 3} {
     set net [$iterm getNet]
     if {[$iterm isInputSignal] && $net ne "NULL"} {
       set source [eco_driver $net]
-      if {[[[$source getInst] getMaster] getName] eq "FAx1_ASAP7_75t_R" && [[$source getMTerm] getName] eq "SN"} {
+      if {[string match FAx1_* [[[$source getInst] getMaster] getName]] && [[$source getMTerm] getName] eq "SN"} {
         set backlog $net
+        set rule($lane) [$source getInst]
       }
     }
   }
@@ -33,29 +33,35 @@ foreach lane {0 1 2 3} {
   set pack_idle [eco_net [eco_inst "$prefix.pack_valid\$_DFF_P_"] QN]
   set write_idle [eco_net [eco_inst "$prefix.write_valid\$_DFF_P_"] QN]
   set write_near [eco_new_net eco_write_near_$lane]
-  eco_gate eco_write_near_$lane NAND2x1_ASAP7_75t_R [list A $pack_idle B $write_idle] [list Y $write_near]
+  eco_spare write_near_$lane NAND2 [list A $pack_idle B $write_idle] [list Y $write_near] \
+    [list [eco_inst "$prefix.pack_valid\$_DFF_P_"] [eco_inst "$prefix.write_valid\$_DFF_P_"]]
   lappend ahead $backlog $write_near
 }
+set flags [list [eco_inst "adv_ready_out\[0\]\$_DFF_P_"] [eco_inst "adv_ready_out\[1\]\$_DFF_P_"]]
 
 set ahead_none_low [eco_new_net eco_ahead_none_low]
 set ahead_none_high [eco_new_net eco_ahead_none_high]
-eco_gate eco_ahead_none_low AOI22x1_ASAP7_75t_R \
-  [list A1 [lindex $ahead 0] A2 [lindex $ahead 1] B1 [lindex $ahead 2] B2 [lindex $ahead 3]] [list Y $ahead_none_low]
-eco_gate eco_ahead_none_high AOI22x1_ASAP7_75t_R \
-  [list A1 [lindex $ahead 4] A2 [lindex $ahead 5] B1 [lindex $ahead 6] B2 [lindex $ahead 7]] [list Y $ahead_none_high]
+# The rules come from full adders, too weak to drive the way to the flag flops, so each pair's gate is the
+# spare nearest the middle of its two adders and the flags.
+eco_spare ahead_none_low AOI22 \
+  [list A1 [lindex $ahead 0] A2 [lindex $ahead 1] B1 [lindex $ahead 2] B2 [lindex $ahead 3]] [list Y $ahead_none_low] \
+  [list $rule(0) $rule(1) [lindex $flags 0]]
+eco_spare ahead_none_high AOI22 \
+  [list A1 [lindex $ahead 4] A2 [lindex $ahead 5] B1 [lindex $ahead 6] B2 [lindex $ahead 7]] [list Y $ahead_none_high] \
+  [list $rule(2) $rule(3) [lindex $flags 0]]
 
 # overrun flops and held status
 set status [eco_inst "sts_overrun\$_DFF_P_"]
 set status_next [eco_net $status D]
 set status_true [eco_true $status eco_status_true]
 set status_none [eco_new_net eco_status_none]
-eco_gate eco_status_none NOR2x1_ASAP7_75t_R [list A $status_next B $status_true] [list Y $status_none]
+eco_spare status_none NOR2 [list A $status_next B $status_true] [list Y $status_none] $flags flags
 
 # both advance flags forced low at their D inputs
 foreach flag {0 1} {
   lassign [eco_cut [eco_inst "adv_ready_out\[$flag\]\$_DFF_P_"] D eco_flag_next_$flag] ready forced
-  eco_gate eco_flag_gate_$flag AND4x1_ASAP7_75t_R \
-    [list A $ready B $ahead_none_low C $ahead_none_high D $status_none] [list Y $forced]
+  eco_spare flag_gate_$flag AND4 \
+    [list A $ready B $ahead_none_low C $ahead_none_high D $status_none] [list Y $forced] [lindex $flags $flag] flags
 }
 
 # status held until the registered realign
@@ -74,23 +80,15 @@ if {$clear eq ""} {
 set realign_low [eco_net [eco_inst "realign_q\$_DFF_P_"] QN]
 lassign [eco_cut $status_gate $clear eco_status_keep_low] none_overrun keep_low
 set held_low [eco_new_net eco_status_held_low]
-eco_gate eco_status_held NAND2x1_ASAP7_75t_R [list A $status_true B $realign_low] [list Y $held_low]
-eco_gate eco_status_keep AND2x2_ASAP7_75t_R [list A $none_overrun B $held_low] [list Y $keep_low]
+eco_spare status_held NAND2 [list A $status_true B $realign_low] [list Y $held_low] [list $status] flags
+eco_spare status_keep AND2 [list A $none_overrun B $held_low] [list Y $keep_low] [list $status] flags
 
-puts "second revision: [llength $::eco_added] cells added, [llength $::eco_touched] nets touched"
-global_connect
+puts "second revision: [llength $::eco_used] spare cells used, [llength $::eco_touched] nets touched"
 
-# new cells placed and routed
-eco_legalize
-eco_reroute
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
+eco_route
 eco_extract 5_route_eco
-
-# timing repair of the changed paths
-eco_repair $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
-filler_placement $::env(FILL_CELLS)
-global_connect
-eco_extract 5_route_eco
-report_checks -path_delay max -through [get_pins u_eco_flag_gate_*/Y] -format full_clock_expanded -digits 1
+foreach endpoint {adv_ready_out* sts_overrun*} {
+  report_checks -path_delay max -to [get_pins $endpoint/D] -format full_clock_expanded -digits 1
+  report_checks -path_delay min -to [get_pins $endpoint/D] -format full_clock_expanded -digits 1
+}
 write_db $::env(RESULTS_DIR)/5_route.odb
