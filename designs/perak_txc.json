@@ -17,6 +17,7 @@
     "rtl/txc_flow_merge.sv",
     "rtl/txc_output_pack.sv",
     "rtl/txc_axil_slave.sv",
+    "rtl/txc_id_tie.sv",
     "rtl/txc_regs.sv",
     "rtl/perak_txc.sv"
   ],

@@ -16,9 +16,16 @@ close $config
 # about 40 um up from the south edge.
 set targets [dict create \
   txc_tile [dict create top_layer M6 utilization {46 62} chain_end 20 chains {0 1 2 3} macro fakeregfile_128x64 macro_count 4 \
-    sides {{*} top}] \
+    sides {{*} top} spare_cells 191 spare_clusters 17 spare_flops 0 \
+    anchors {buffer_0 {g_buffer*0*.u_deskew_buffer.write_valid$_DFF_P_} buffer_1 {g_buffer*1*.u_deskew_buffer.write_valid$_DFF_P_}
+      buffer_2 {g_buffer*2*.u_deskew_buffer.write_valid$_DFF_P_} buffer_3 {g_buffer*3*.u_deskew_buffer.write_valid$_DFF_P_}
+      flags {adv_ready_out*$_DFF_P_}}] \
   perak_txc [dict create top_layer M7 utilization {0 100} chain_end 80 chains {32 33 34 35 36 37 38 39} macro txc_tile macro_count 8 \
-    sides {{gb_*} left {dec_*} top {map_*} right {*} bottom} channel 12.0]]
+    sides {{gb_*} left {dec_*} top {map_*} right {*} bottom} channel 12.0 spare_cells 475 spare_clusters 43 spare_flops 2 \
+    anchors {read_ctrl {u_read_ctrl.*} regs {u_regs.*} decoder_if {u_decoder_if.*}}]]
+# A cluster's cells lie within this distance of their centre, and an anchored cluster's centre within
+# twice it of the registers that it serves.
+set spare_radius 8.0
 set target [dict get $targets $level]
 
 # routing layers
@@ -46,14 +53,18 @@ if {[dict exists $settings CORE_AREA]} {
   if {$configured ne $placed} { fail "core $placed is not the configured $configured" }
 }
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} { set spare_area [expr {$spare_area + $area}] }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
 lassign [dict get $target utilization] low high
-puts [format "utilization %.1f%% of %.1f um2" $utilization $core_area]
+puts [format "utilization %.1f%% of %.1f um2, %.1f%% without the spare cells" $utilization $core_area \
+  [expr {100.0 * ($cell_area - $spare_area) / $core_area}]]
 if {$utilization < $low || $utilization > $high} {
   fail [format "utilization %.1f%% lies outside %s%% to %s%%" $utilization $low $high]
 }
@@ -198,6 +209,60 @@ if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min
   fail "chain lengths $lengths differ by more than two"
 }
 puts "scan flops $flops, chains $lengths"
+
+# spare cells: count, one mix a cluster, compact clusters beside their anchors
+set clusters {}
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(.+)_(\d+)_\w+$} [$inst getName] -> cluster index]} {
+    if {[string match spare_*_flop [$inst getName]]} { incr spare_flops }
+    continue
+  }
+  dict lappend clusters $cluster $inst
+}
+set spare_cells [tcl::mathop::+ 0 {*}[lmap {cluster cells} $clusters {llength $cells}]]
+puts "spare cells $spare_cells in [dict size $clusters] clusters, spare flops $spare_flops"
+foreach key {spare_cells spare_clusters spare_flops} value [list $spare_cells [dict size $clusters] $spare_flops] {
+  if {$value != [dict get $target $key]} { fail "$key $value, not [dict get $target $key]" }
+}
+proc centre {insts} {
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+dict for {cluster cells} $clusters {
+  set kinds [lsort [lmap inst $cells {regsub {x[0-9p]+_.*$} [[$inst getMaster] getName] {}}]]
+  foreach kind {AOI22 AND4 BUF INV NAND2 NOR2 OAI22 TIEHI TIELO} {
+    if {$kind ni $kinds} { fail "spare cluster $cluster has no $kind" }
+  }
+  if {"AND2" ni $kinds && "OR2" ni $kinds} { fail "spare cluster $cluster has neither AND2 nor OR2" }
+  lassign [centre $cells] x y
+  foreach inst $cells {
+    lassign [centre [list $inst]] cell_x cell_y
+    set distance [um [expr {round(abs($cell_x - $x) + abs($cell_y - $y))}]]
+    if {$distance > $spare_radius} { fail [format "spare %s lies %.1f um from its cluster's centre" [$inst getName] $distance] }
+  }
+}
+dict for {cluster pattern} [dict get $target anchors] {
+  if {![dict exists $clusters $cluster]} { fail "no spare cluster $cluster"; continue }
+  set anchors {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential] && ![string match spare_* [$inst getName]]} {
+      lappend anchors $inst
+    }
+  }
+  if {![llength $anchors]} { fail "spare cluster $cluster: no registers match $pattern"; continue }
+  lassign [centre $anchors] anchor_x anchor_y
+  lassign [centre [dict get $clusters $cluster]] x y
+  set distance [um [expr {round(abs($anchor_x - $x) + abs($anchor_y - $y))}]]
+  puts [format "spare cluster %s: %.1f um from its registers" $cluster $distance]
+  if {$distance > 2 * $spare_radius} { fail [format "spare cluster %s lies %.1f um from its registers" $cluster $distance] }
+}
 
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} { exit 1 }
