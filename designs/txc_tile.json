@@ -21,7 +21,7 @@
     "data": [],
     "timescale": "1ns/1ps",
     "seconds": 4,
-    "plusargs": ["+test=drift", "+test=flat", "+test=phases", "+test=standard"]
+    "plusargs": ["+test=drift", "+test=flat", "+test=phases", "+test=standard", "+test=marker_bits", "+test=recapture"]
   },
   "spec": "doc/specification.rst",
   "model": "model/txc_model_pkg.sv",
