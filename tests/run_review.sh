@@ -14,7 +14,7 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
   || { tail -n 20 "$out/build.log"; exit 1; }
 
 status=0
-for test in deskew_late_lock deskew_realign reg_phase; do
+for test in deskew_late_lock deskew_realign reg_phase saturation; do
   "$out/obj/review" +test=$test > "$out/$test.log" 2>&1 || true
   grep -E '^ERROR' "$out/$test.log" || true
   if grep -q '^BENCH PASS' "$out/$test.log"; then

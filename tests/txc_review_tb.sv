@@ -501,9 +501,9 @@ module txc_review_tb;
 
   // deskew
   // ALIGNED must be 1 within two marker periods of the reference cycle, at the register and at the ports,
-  // and the block must then carry traffic with at most one failed attempt. The reference is never later
-  // than the cycle in which the arm became possible.
-  task automatic check_alignment(longint reference, int alignments, int fails_before, string what);
+  // and the block must then carry traffic after the failed attempts that the case makes, at most one. The
+  // reference is never later than the cycle in which the arm became possible.
+  task automatic check_alignment(longint reference, int alignments, int fails_before, int fails, string what);
     longint deadline;
     longint response;
     bit [31:0] value;
@@ -522,8 +522,8 @@ module txc_review_tb;
     wait_epoch(alignments, what);
     reg_read(DESKEW_FAIL_COUNT, value);
     $display("%s: DESKEW_FAIL_COUNT %0d, %0d before", what, value, fails_before);
-    if (value > fails_before + 1)
-      report_error($sformatf("%s: %0d alignment attempts failed", what, value - fails_before));
+    if (value != fails_before + fails)
+      report_error($sformatf("%s: %0d alignment attempts failed, expected %0d", what, value - fails_before, fails));
     expect_reg(ALIGN_COUNT, alignments, $sformatf("ALIGN_COUNT %s", what));
     wait_period_sent(decoders[0].epoch_period[decoders[0].epoch] + 3);
     expect_reg(DISAGREE_COUNT, 0, $sformatf("DISAGREE_COUNT %s", what));
@@ -577,7 +577,8 @@ module txc_review_tb;
     else
       $display("ARMED read 1 at cycle %0d, before the late group's markers reach the read control", armed_cycle);
 
-    check_alignment(lock_marker, 1, 0, "after the late lock");
+    // That arm captures the late group alone, so exactly one attempt fails before the next arm succeeds.
+    check_alignment(lock_marker, 1, 0, 1, "after the late lock");
     drain();
   endtask
 
@@ -628,7 +629,9 @@ module txc_review_tb;
     if (pulse - marker_cycle - FLAG_CYCLES < REALIGN_AFTER_MARKER - 2 || pulse - marker_cycle - FLAG_CYCLES > REALIGN_AFTER_MARKER + 2)
       report_error("the realign missed its place after the early marker, so the case was not reached");
 
-    check_alignment(pulse, 2, fails, "after the realign");
+    // The late group's markers follow the realign and restart the quiet count, so the first arm falls in
+    // the gap before the early group's next markers and no attempt fails.
+    check_alignment(pulse, 2, fails, 0, "after the realign");
     drain();
   endtask
 
@@ -675,6 +678,104 @@ module txc_review_tb;
     drain();
   endtask
 
+  // counter saturation
+  // 65,535 alignments take more than 30 million cycles at this period, so the bench forces the count of
+  // ALIGN_COUNT, and later of DESKEW_FAIL_COUNT, to a few events below 0xFFFF by writing the counter
+  // register through the hierarchy (dut.u_regs.tally). The write is made at a falling edge with no event of
+  // that counter on its way, and it sets the count only, whose low-byte carry and full flags are 0 at such a
+  // value, as after counting up to it. The events that follow must take each count to 0xFFFF and leave it
+  // there, and CLEAR_COUNTERS must clear it.
+  localparam int TALLY_ALIGN = 1;
+  localparam int TALLY_DESKEW_FAIL = 2;
+  localparam bit [15:0] ALIGN_PRESET = 16'hFFFD;
+  localparam bit [15:0] FAIL_PRESET = 16'hFFFA;
+  localparam int FAIL_WINDOW = 16;
+
+  task automatic preset_count(int tally, bit [15:0] value);
+    @(negedge clk);
+    dut.u_regs.tally[tally] = value;
+    next_cycle();
+  endtask
+
+  task automatic wait_aligned(string what);
+    bit [31:0] value;
+    longint deadline;
+    deadline = cycle + 3 * period_words;
+    value = 0;
+    while (!value[ALIGNED] && cycle < deadline)
+      reg_read(STATUS, value);
+    if (!value[ALIGNED])
+      report_error($sformatf("%s: STATUS reads 0x%01h, not aligned", what, value[3:0]));
+  endtask
+
+  task automatic run_saturation();
+    int lanes [$];
+    bit [31:0] value;
+    bit [31:0] last;
+    longint deadline;
+    set_registers();
+    for (int p = 0; p < LANES; p++)
+      lanes.push_back(p);
+    lanes_up(lanes);
+    wait_count(ALIGN_COUNT, 1, "first alignment");
+    wait_epoch(1, "first alignment");
+
+    // alignments past 0xFFFF
+    preset_count(TALLY_ALIGN, ALIGN_PRESET);
+    expect_reg(ALIGN_COUNT, ALIGN_PRESET, "ALIGN_COUNT as written");
+    decoders[0].restart_allowed = 1;
+    decoders[1].restart_allowed = 1;
+    for (int step = 1; step <= 3; step++) begin
+      reg_write(CMD, 32'h1);
+      wait_cycles(12);
+      mapper.closed = 1;
+      wait_aligned($sformatf("realign %0d", step));
+      wait_epoch(step + 1, $sformatf("alignment after realign %0d", step));
+      expect_reg(ALIGN_COUNT, ALIGN_PRESET + step > 16'hFFFF ? 16'hFFFF : ALIGN_PRESET + step,
+                 $sformatf("ALIGN_COUNT after %0d alignments from 0x%04h", step, ALIGN_PRESET));
+      $display("alignment %0d after the preset at cycle %0d", step, cycle);
+    end
+
+    // failed alignments past 0xFFFF, with the lanes spread over more than the window
+    preset_count(TALLY_DESKEW_FAIL, FAIL_PRESET);
+    expect_reg(DESKEW_FAIL_COUNT, FAIL_PRESET, "DESKEW_FAIL_COUNT as written");
+    reg_write(SKEW_WINDOW, FAIL_WINDOW);
+    reg_write(CMD, 32'h1);
+    wait_cycles(12);
+    mapper.closed = 1;
+    last = FAIL_PRESET;
+    deadline = cycle + 8 * period_words;
+    while (last != 16'hFFFF && cycle < deadline) begin
+      reg_read(DESKEW_FAIL_COUNT, value);
+      if (value < last)
+        report_error($sformatf("DESKEW_FAIL_COUNT reads 0x%04h after 0x%04h", value, last));
+      last = value;
+    end
+    if (last != 16'hFFFF)
+      report_error($sformatf("DESKEW_FAIL_COUNT reads 0x%04h, not saturated, with the lanes beyond the window", last));
+    else
+      $display("DESKEW_FAIL_COUNT read 0x%04h at cycle %0d", last, cycle);
+
+    // further failures, seen in EVENTS, leave the count at 0xFFFF
+    reg_write(EVENTS, 32'h1 << DESKEW_FAIL);
+    wait_cycles(2 * period_words);
+    reg_read(EVENTS, value);
+    if (!value[DESKEW_FAIL])
+      report_error("no failed alignment after DESKEW_FAIL_COUNT saturated");
+    expect_reg(DESKEW_FAIL_COUNT, 16'hFFFF, "DESKEW_FAIL_COUNT after more failed alignments");
+    expect_reg(ALIGN_COUNT, 16'hFFFF, "ALIGN_COUNT while the alignments fail");
+
+    // both counts clear from saturation once the lanes align again
+    reg_write(SKEW_WINDOW, SKEW_WINDOW_RESET);
+    wait_aligned("with the window written back");
+    wait_epoch(5, "alignment with the window written back");
+    reg_write(CMD, 32'h2);
+    expect_reg(ALIGN_COUNT, 0, "ALIGN_COUNT cleared from saturation");
+    expect_reg(DESKEW_FAIL_COUNT, 0, "DESKEW_FAIL_COUNT cleared from saturation");
+    wait_period_sent(decoders[0].epoch_period[decoders[0].epoch] + 2);
+    drain();
+  endtask
+
   // run setup
   function automatic void configure();
     if (!$value$plusargs("test=%s", test))
@@ -692,7 +793,7 @@ module txc_review_tb;
     end
 
     // the early lane is the latest of its group and the late group follows about 150 words behind it
-    if (test != "reg_phase") begin
+    if (test == "deskew_late_lock" || test == "deskew_realign") begin
       for (int p = 0; p < LANES; p++) begin
         late_group[p] = p % 2 == 1;
         source.delay[p] = WORD_BITS * random.below(4) + random.below(WORD_BITS);
@@ -725,6 +826,7 @@ module txc_review_tb;
       "deskew_late_lock": run_late_lock();
       "deskew_realign": run_realign();
       "reg_phase": run_reg_phase();
+      "saturation": run_saturation();
       default: report_error($sformatf("no test named %s", test));
     endcase
 
