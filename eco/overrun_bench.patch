@@ -1,6 +1,6 @@
 diff -ruN a/tb/perak_txc_tb.sv b/tb/perak_txc_tb.sv
---- a/tb/perak_txc_tb.sv	2026-12-20 10:27:50.520346975 +0000
-+++ b/tb/perak_txc_tb.sv	2026-12-20 10:27:50.525035270 +0000
+--- a/tb/perak_txc_tb.sv	2026-12-20 16:21:33.571942034 +0000
++++ b/tb/perak_txc_tb.sv	2026-12-20 16:21:33.575971859 +0000
 @@ -151,6 +151,8 @@
    longint valid_words [LANES] = '{default: 0};
    longint first_position [LANES] = '{default: 0};
@@ -206,9 +206,9 @@ diff -ruN a/tb/perak_txc_tb.sv b/tb/perak_txc_tb.sv
    endtask
  
 diff -ruN a/tb/txc_tile_tb.sv b/tb/txc_tile_tb.sv
---- a/tb/txc_tile_tb.sv	2026-12-20 10:27:50.520636949 +0000
-+++ b/tb/txc_tile_tb.sv	2026-12-20 10:27:50.529721345 +0000
-@@ -106,6 +106,25 @@
+--- a/tb/txc_tile_tb.sv	2026-12-20 16:21:33.571842728 +0000
++++ b/tb/txc_tile_tb.sv	2026-12-20 16:21:33.575786361 +0000
+@@ -111,6 +111,25 @@
    int errors_expected [4] = '{0, 0, 0, 0};
    int losses_expected [4] = '{0, 0, 0, 0};
  
@@ -234,7 +234,7 @@ diff -ruN a/tb/txc_tile_tb.sv b/tb/txc_tile_tb.sv
    function automatic longint stream_position(int p);
      return origin + WORD_BITS * words[p] - delay[p] + adjust[p];
    endfunction
-@@ -228,6 +247,8 @@
+@@ -234,6 +253,8 @@
          end
          if (counting[i] && bus_in_flags[2 * physical_of[i]])
            written[i]++;
@@ -243,7 +243,7 @@ diff -ruN a/tb/txc_tile_tb.sv b/tb/txc_tile_tb.sv
        end
        if (reading && sts_overrun && !overrun_seen) begin
          overrun_seen = 1;
-@@ -244,11 +265,15 @@
+@@ -250,11 +271,15 @@
  
        // The other tiles stall less often than the gearbox pauses, or the buffers would overrun.
        common_gap = random.chance(gap_percent);
@@ -259,7 +259,7 @@ diff -ruN a/tb/txc_tile_tb.sv b/tb/txc_tile_tb.sv
  
        // common advance
        advance_now = !adv_hold;
-@@ -260,6 +285,9 @@
+@@ -266,6 +291,9 @@
        if (advance_now)
          advances++;
        advance_last = advance_now;
@@ -269,7 +269,7 @@ diff -ruN a/tb/txc_tile_tb.sv b/tb/txc_tile_tb.sv
      end
      if (error_count >= 20) begin
        $display("stopped after %0d errors in test %s", error_count, test);
-@@ -273,6 +301,93 @@
+@@ -279,6 +307,93 @@
      end
    end
  
@@ -363,7 +363,7 @@ diff -ruN a/tb/txc_tile_tb.sv b/tb/txc_tile_tb.sv
    task automatic wait_cycles(int count);
      repeat (count) @(posedge clk);
    endtask
-@@ -478,18 +593,33 @@
+@@ -524,18 +639,33 @@
        report_error($sformatf("%0d advances in %0d cycles", advances, count));
    endtask
  
@@ -401,11 +401,12 @@ diff -ruN a/tb/txc_tile_tb.sv b/tb/txc_tile_tb.sv
    endtask
  
    initial begin
-@@ -539,9 +669,10 @@
+@@ -590,10 +720,11 @@
        align();
        check_reads = 1;
        read_for(period_bits / WORD_BITS);
 +      overrun_at_hold(0);
+       check_test_mode(advances + (hold + 2 - advances % 4 + 4) % 4);
      end
      if (test == "drift")
 -      overrun_at_hold();

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/perak_txc.sv b/rtl/perak_txc.sv
---- a/rtl/perak_txc.sv	2026-12-20 08:57:23.520359594 +0000
-+++ b/rtl/perak_txc.sv	2026-12-20 08:57:23.531044834 +0000
+--- a/rtl/perak_txc.sv	2026-12-20 16:21:39.245330427 +0000
++++ b/rtl/perak_txc.sv	2026-12-20 16:21:39.258158706 +0000
 @@ -83,6 +83,8 @@
    logic [2:0]                 loss_count;
    logic [WINDOW_BITS-1:0]     skew_window;
@@ -38,8 +38,8 @@ diff -ruN a/rtl/perak_txc.sv b/rtl/perak_txc.sv
      .all_locked      (all_locked),
      .map_valid       (lane_map_valid),
 diff -ruN a/rtl/txc_deskew_buffer.sv b/rtl/txc_deskew_buffer.sv
---- a/rtl/txc_deskew_buffer.sv	2026-12-20 08:57:23.520864443 +0000
-+++ b/rtl/txc_deskew_buffer.sv	2026-12-20 08:57:23.531423735 +0000
+--- a/rtl/txc_deskew_buffer.sv	2026-12-20 16:21:39.245791182 +0000
++++ b/rtl/txc_deskew_buffer.sv	2026-12-20 16:21:39.258521636 +0000
 @@ -20,6 +20,7 @@
  
    output logic                 captured,
@@ -60,8 +60,8 @@ diff -ruN a/rtl/txc_deskew_buffer.sv b/rtl/txc_deskew_buffer.sv
      if (!rst_n) begin
        overrun <= 1'b0;
 diff -ruN a/rtl/txc_regs.sv b/rtl/txc_regs.sv
---- a/rtl/txc_regs.sv	2026-12-20 08:57:23.521364265 +0000
-+++ b/rtl/txc_regs.sv	2026-12-20 08:57:23.538373506 +0000
+--- a/rtl/txc_regs.sv	2026-12-20 16:21:39.246517885 +0000
++++ b/rtl/txc_regs.sv	2026-12-20 16:21:39.258728886 +0000
 @@ -18,6 +18,7 @@
    output logic [2:0]               loss_count,
    output logic [WINDOW_BITS-1:0]   skew_window,
@@ -79,7 +79,7 @@ diff -ruN a/rtl/txc_regs.sv b/rtl/txc_regs.sv
  
    localparam logic [9:0] ADDR_ID = 10'h000;
    localparam logic [9:0] ADDR_CMD = 10'h002;
-@@ -194,6 +195,7 @@
+@@ -195,6 +196,7 @@
    end
  
    assign realign = realign_pulse;
@@ -88,8 +88,8 @@ diff -ruN a/rtl/txc_regs.sv b/rtl/txc_regs.sv
    always_comb begin
      error_total = '0;
 diff -ruN a/rtl/txc_tile.sv b/rtl/txc_tile.sv
---- a/rtl/txc_tile.sv	2026-12-20 08:57:23.521456408 +0000
-+++ b/rtl/txc_tile.sv	2026-12-20 08:57:23.531867651 +0000
+--- a/rtl/txc_tile.sv	2026-12-20 16:21:39.246618474 +0000
++++ b/rtl/txc_tile.sv	2026-12-20 16:21:39.258942618 +0000
 @@ -157,6 +157,7 @@
    logic [TILE_LANES-1:0] ready_if_adv;
    logic [TILE_LANES-1:0] ready_if_hold;
