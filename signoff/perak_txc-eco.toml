@@ -20,8 +20,10 @@ report = "$build/signoff/txc_tile-eco/report.json"
 
 [frozen]
 start = "$build/perak_txc/results/asap7/perak_txc/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "the second revision edits the signed-off layout, so every start cell, pin and the clock tree stay where they are"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+# The edit's nets are routed on M1 to M7 and V1 to V6, so only the layers above stay as they were.
+layers = ["V7", "M8", "V8", "M9", "V9"]
+reason = "the second revision rewires spare cells of the signed-off layout in metal only, so every start cell, pin and the clock tree stay where they are"
 
 # at most 1% of the base layout's 44,982 cells added or moved
 [[goal]]
