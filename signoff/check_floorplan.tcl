@@ -21,7 +21,7 @@ set targets [dict create \
       buffer_2 {g_buffer*2*.u_deskew_buffer.write_valid$_DFF_P_} buffer_3 {g_buffer*3*.u_deskew_buffer.write_valid$_DFF_P_}
       flags {adv_ready_out*$_DFF_P_}}] \
   perak_txc [dict create top_layer M7 utilization {0 100} chain_end 80 chains {32 33 34 35 36 37 38 39} macro txc_tile macro_count 8 \
-    sides {{gb_*} left {dec_*} top {map_*} right {*} bottom} channel 12.0 spare_cells 475 spare_clusters 43 spare_flops 2 \
+    sides {{gb_*} left {dec_*} top {map_*} right {*} bottom} channel 12.0 spare_cells 473 spare_clusters 43 spare_flops 2 \
     anchors {read_ctrl {u_read_ctrl.*} regs {u_regs.*} decoder_if {u_decoder_if.*}}]]
 # A cluster's cells lie within this distance of their centre, and an anchored cluster's centre within
 # twice it of the registers that it serves.
