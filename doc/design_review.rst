@@ -167,3 +167,43 @@ A reading of the released layouts and their records raised nine more cases, R17 
      - moderate
      - Bits 7:0 of ID carry the revision: 0x01 in the base and 0x02 in the second revision, through the RTL patch and two gates in the top's layout edit (94 gates in all against 100).
      - both revisions' benches (ID at reset and after a write); ``rtl`` of the second revision's top sign-off; ``make check-eco``
+   * - S1
+     - Release 1.1, the second revision in metal only. In release 1.0 the tile's overrun rule reached its overrun flop at 940.9 ps against the flag flop's 1,101.5 ps, and the first edit missed the flags by 131 ps until seven base cells were resized. With spares no base cell may be resized, spread spares lie about 20 um away, and 88 of the 100 gates go to the tile's 11, so the tile has no room for a repair cell.
+     - serious
+     - A flag cluster between the flag flops holds the flag forcing's gates (both AND4s in LVT) and the held status gates. The layout flow alone puts the load of the edit's wire (12 fF) on each buffer's rule and asks the rule 150 ps early at its overrun flop (``constraints/txc_tile.layout.sdc``). The whole edit ran as a trial on each base before sign-off until the tile met the flags with more than 10 ps and no repair cell.
+     - run record "Trial of the metal-only second revision" (+143.0 ps at the flags, hold +59.5 ps, no repair); the tile's second-revision sign-off slack; ``make check-eco`` (every used spare a gate)
+   * - S2
+     - Spare flops: a dont_touch spare flop stops the tree builder, an unchained scan flop fails the floorplan and scan-shift checks, a tile flop counts eight times against four, and a top spare flop joined to a leaf in the revision adds a sink to the frozen clock tree.
+     - serious
+     - No spare flop in the tile. Two at the top, beside the register block and the read control, with D tied, clocked from the leaf of the registers beside them, stitched into a chain in the base, and free of dont_touch.
+     - ``make floorplan-final`` (two spare flops, every scan flop on a chain); ``make check-scan-shift``; ``clock_tree`` of the top's second-revision ``[frozen]`` check; ``rtl`` and ``equiv`` of the top's sign-off
+   * - S3
+     - The plan held "every supply strap layer" in the second revision, but M1 and M2 carry the rails and every cell pin with its first via, so connecting any spare pin breaks that item.
+     - moderate
+     - ``[frozen]`` of each second-revision run keeps ``base_layers`` and lists in ``layers`` exactly the layers that the edit leaves untouched. The grid is held by the grid and drop checks, and the edit routes only the nets that it touched.
+     - ``frozen`` of both second-revision runs (``base_layers`` and every listed layer); the masks changed are counted in the run record of release 1.1
+   * - S4
+     - Synthesis folded the ID decode into bit 0 only, so bit 1 of 0x54584301 had no ID term, no re-tie could set it, and spares would cost three gates in a budget that S1 leaves at 4 to 8.
+     - moderate
+     - Each bit of ID[7:0] comes from a tie cell in a wrapper (``txc_id_tie``), an RTL change after the freeze made for this finding. The base still reads 0x54584301, and the second revision swaps the tie cells of bits 0 and 1.
+     - both revisions' benches (ID at reset and after a write); ``equiv`` and ``rtl`` of both top runs; ``make check-eco`` (no gate for the ID)
+   * - R26
+     - The top's design description did not list the wrapper's file, so sign-off's RTL read of the top failed.
+     - moderate
+     - The file is listed, and the second revision's description is written from it.
+     - ``design`` and ``rtl`` of both top runs
+   * - R27
+     - The tile's buffer clusters were anchored at the buffers' overrun flops, but the rule is worked out beside the write-valid flop, up to 55 um from the overrun flop, so the edit's AOI22s were far from the adders that drive them.
+     - moderate
+     - Each buffer's cluster sits at its write-valid flop, and each AOI22 of the edit is the spare nearest the middle of its two adders and a flag flop.
+     - run record "Trial of the metal-only second revision" (trials 2 and 3); ``make ci-floorplan`` (each buffer cluster within 16 um of its write-valid flop)
+   * - R28
+     - The second revision's bench patch no longer applied after the tile bench gained its test-mode check, so the second revision could not be built.
+     - moderate
+     - Both patches were made again on the new sources, with the overrun hold in ``flat`` ahead of the test-mode check.
+     - ``bench`` of both second-revision runs
+   * - R29
+     - Four tile mutants survived (a clock gate's test enable, a fetch entry's reset value, one lock partial bit and the capture condition of ``armed``), and counter saturation at 0xFFFF and the exact count of DESKEW_FAIL_COUNT were untested.
+     - moderate
+     - Tile runs ``marker_bits`` and ``recapture`` and the test-mode check in ``flat`` catch three of the four. The fetch entry's reset value is never used, because the start always loads the entry, and the bench says so. ``make test-review`` saturates ALIGN_COUNT and DESKEW_FAIL_COUNT from counts forced a few events below 0xFFFF, and ``test=realign`` predicts DESKEW_FAIL_COUNT exactly.
+     - ``mutants`` of the tile's sign-off (29 of 30, 20 of 20 control); ``make test-review`` (a wrapping counter fails it); ``test=realign`` (a read control that counts each failure twice fails it)

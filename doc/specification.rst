@@ -318,9 +318,11 @@ The last word sent before the overrun shows as ``dec_lane_valid{f}`` in ``w + 1`
 The read control arms again at the next gap, as after any realign.
 
 The change needs no port, no flop and no gate in the advance loop.
-The second revision's logic is a patch of the base RTL (``eco/``), and its layout is made by a script on each level's routed database.
-The change is limited to 100 gates and four flops across both levels, adding or moving at most 1% of either level's cells, and new flops join existing clock leaves and scan chains.
-The tile's change is 11 gates, which makes 88 in the eight tiles, and the top's is 6 (4 for the realign and 2 for the ID), 94 in all, with no flop at either level.
+The second revision's logic is a patch of the base RTL (``eco/``), and its layout is made by a script on each level's routed database that changes metal and via layers only.
+Every gate of the change is a spare cell of the base layout (see "Spare cells"), and no cell is added, moved, resized or removed, so both revisions share one set of base masks.
+The change is limited to 100 gates and four flops across both levels, where each spare that the change uses counts as a gate and a tile's gate counts eight times.
+The tile's change is 11 gates, which makes 88 in the eight tiles, and the top's is 4 for the realign, 92 in all, with no flop at either level.
+The ID's revision bits come from one tie cell each, and the second revision swaps the tie cells of bits 0 and 1, which needs no gate.
 
 Sizes and margins
 -----------------
@@ -505,6 +507,45 @@ At the east end the same 96 um give 96 x 27 / 2 = 1,296 pin slots at two tracks 
 
 A tile's spine edge carries 1,300 pins.
 At two tracks a pin, M3 and M5 (36 nm and 48 nm pitch) give 24.3 slots a micron, 2,866 slots over the 117.9 um edge.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare gates in clusters, so that a later change can be made in metal and via layers alone.
+A cluster holds one NAND2, NOR2, AOI22, OAI22 and AND4, an AND2 in the tile or an OR2 at the top, two inverters, a buffer, and a TIEHI and TIELO pair, 11 cells in all.
+The mix covers every gate of the second revision (NAND2, NOR2, AOI22, AND4 and AND2 in the tile, AND4, NAND2 and OR2 at the top), the inverters give either polarity of a signal, the buffer can drive a long new wire, and the tie pair can set a constant.
+Every input of a cluster is tied to its own TIELO and every output is left open.
+The cells are inserted after global placement, next to an anchor that the script finds by query, and are legalized with the rest of the design and kept from every later repair.
+
+The spares come to about 1% of each level's placed cells (18,609 in the tile and 48,136 at the top in release 1.0).
+
+======  ========================================================  =========  =====
+Level   Clusters                                                  Cells      Share
+======  ========================================================  =========  =====
+Tile    one at each buffer's write-valid flop (4 x 11), the flag  191        1.03%
+        cluster (15), 12 on a regular grid (12 x 11)
+Top     one each at the read control, the register block and      473 gates  0.99%
+        the decoder interface, 24 in the spine on a grid of 8 x   and 2
+        3, 16 in the channels (two in each gap between tiles,     flops
+        one in each edge channel), 43 x 11
+======  ========================================================  =========  =====
+
+In the tile, each buffer's overrun rule is worked out by the full adder of its backlog, beside the buffer's write-valid flop, so the buffer's cluster sits there and holds the gates that join two buffers' rules.
+The flag cluster sits between the two advance flag flops and holds the gates that force the flags low and those of the held ``sts_overrun`` (two AND4s, two NAND2s, two NOR2s, two AND2s besides the rest of the mix), with both AND4s and the tile's AOI22s in LVT.
+The tile has no spare flop, because a tile flop counts eight times against the change's four.
+The top has two spare scan flops, one beside the register block on its register clock and one beside the read control on ``clk``.
+Their D is tied, they are clocked from the leaf of the registers beside them and sit on a scan chain of the base, so that the clock tree and the scan checks treat them as any other flop.
+A grid point that falls on a macro moves sideways to the nearer free edge of the macro's halo, so the count stays fixed.
+The floorplan and scan check (``make ci-floorplan`` on the placed tile, ``make floorplan-final`` on both final layouts) holds the count, the mix of every cluster, each cell within 8 um of its cluster's centre, and each anchored cluster within 16 um of the registers that it serves.
+
+The starting utilization is measured without the spares, as before (46% in the tile).
+The placed utilization with and without the spares is given in the run record of release 1.1.
+
+The second revision joins each tile buffer's rule, a full adder's sum, to the flag flops through an AOI22 and an AND4, over up to 100 um of new wire.
+A full adder drives such a wire slowly (up to 410 ps in the trial edits, against about 80 ps for its own gate in the base), so the base is laid out with margin for it.
+The layout flow alone reads a further constraint (``constraints/txc_tile.layout.sdc``), which puts a load of 12 fF, about that of 60 um of wire, on each adder's sum and asks the rule to reach its overrun flop 150 ps before the period, the delay of the two gates that the revision adds.
+Sign-off and the hand-off views read the specification's constraints only.
+The run record "Trial of the metal-only second revision" gives the trials.
 
 Port budgets
 ~~~~~~~~~~~~
