@@ -90,7 +90,7 @@ proc eco_center {objects} {
 # open until now, drives the new net.
 set ::eco_used {}
 
-proc eco_spare {name function pins output near {clusters {}}} {
+proc eco_spare {name function pins output near {clusters {}} {tap 0}} {
   lassign [eco_center $near] x y
   set best ""
   foreach inst [eco_free_spares $function $clusters] {
@@ -105,6 +105,9 @@ proc eco_spare {name function pins output near {clusters {}}} {
     error "no free spare $function for $name"
   }
   $best setDoNotTouch 0
+  if {$tap} {
+    set pins [concat {*}[lmap {pin net} $pins {list $pin [eco_tap $net $best]}]]
+  }
   foreach {pin net} [concat $pins $output] {
     set iterm [$best findITerm $pin]
     set old [$iterm getNet]
@@ -125,6 +128,33 @@ proc eco_spare {name function pins output near {clusters {}}} {
   lappend ::eco_used $best
   puts [format "%-28s %-32s %-26s %5.1f um from its cells" $name [$best getName] [[$best getMaster] getName] \
     [expr {[ord::dbu_to_microns $best_distance]}]]
+  return $best
+}
+
+# The copy of a net nearest a cell: the net itself or the output of a buffer that it feeds, down its
+# buffer tree. A register's output that crosses the die reaches the change through the buffer nearest it.
+proc eco_tap {net inst} {
+  lassign [eco_center [list $inst]] x y
+  lassign [eco_center [list [[eco_driver $net] getInst]]] source_x source_y
+  set best $net
+  set best_distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      set load [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$load getMaster] getName]]} continue
+      set copy [eco_net $load Y]
+      lappend queue $copy
+      lassign [eco_center [list $load]] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $copy
+        set best_distance $distance
+      }
+    }
+  }
   return $best
 }
 

@@ -9,6 +9,8 @@ source [file join [file dirname [file normalize [info script]]] .. common constr
 source [file join [file dirname [file normalize [info script]]] .. common eco_edit.tcl]
 
 # any tile's registered overrun
+# The eight status registers lie up to 150 um from the register block, so each input is taken from the
+# buffer of its register's output nearest the gate.
 set none {}
 foreach half {0 1} {
   set pins {}
@@ -16,7 +18,7 @@ foreach half {0 1} {
     lappend pins $pin [eco_net [eco_inst "u_regs.overrun_q\[$tile\]\$_DFF_P_"] QN]
   }
   set net [eco_new_net eco_overrun_none_$half]
-  eco_spare overrun_none_$half AND4 $pins [list Y $net] [list [eco_inst "u_regs.realign_pulse\$_DFF_P_"]]
+  eco_spare overrun_none_$half AND4 $pins [list Y $net] [list [eco_inst "u_regs.realign_pulse\$_DFF_P_"]] {} 1
   lappend none $net
 }
 set overrun_any [eco_new_net eco_overrun_any]
