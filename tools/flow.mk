@@ -31,6 +31,7 @@ TOP_SYNTH := $(BUILD)/perak_txc/synth
 TILE_SDC := constraints/txc_tile.func.sdc
 TOP_SDC := constraints/perak_txc.func.sdc
 TILE_LAYOUT_SDC := constraints/txc_tile.layout.sdc
+TOP_LAYOUT_SDC := constraints/perak_txc.layout.sdc
 TILE_PARAMETERS := $(if $(SEARCH_OFFSETS),SEARCH_OFFSETS=$(SEARCH_OFFSETS))
 
 $(TILE_SYNTH).stamp: FORCE
@@ -73,10 +74,10 @@ done
 FLOORPLAN_FLOW := flow/common/scan.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
 GLOBAL_PLACE_FLOW := flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 PLACE_FLOW := flow/common/place_repair.tcl
-CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
-GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
+CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(TOP_LAYOUT_SDC)
+GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(TOP_LAYOUT_SDC)
 ROUTE_FLOW := flow/common/post_route.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
-TOP_ROUTE_FLOW := flow/perak_txc/routed_repair.tcl flow/common/constraints.tcl
+TOP_ROUTE_FLOW := flow/perak_txc/routed_repair.tcl flow/common/constraints.tcl $(TOP_LAYOUT_SDC)
 LAYOUT_SETTINGS := DONT_USE_CELLS=$(DONT_USE)
 
 # tile layout
@@ -231,10 +232,10 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # The tile's views come first, so that the top's synthesis reads their timing model.
 $(TOP_RESULTS)/netlist.stamp: $(TILE_VIEWS).inputs.sha1 $(TOP_SYNTH).inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TOP_SYNTH)/perak_txc.v $(TOP_SDC),,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc)
+	+@$(call stage_stamp,$(TOP_SYNTH)/perak_txc.v $(TOP_SDC) $(TOP_LAYOUT_SDC),,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc)
 
 $(TOP_RESULTS)/netlist.inputs.sha1: $(TOP_RESULTS)/netlist.stamp
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cat $(TOP_SDC) $(TOP_LAYOUT_SDC) > $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_SYNTH)/perak_txc.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $< $@
 
