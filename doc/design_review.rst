@@ -207,3 +207,8 @@ A reading of the released layouts and their records raised nine more cases, R17 
      - moderate
      - Tile runs ``marker_bits`` and ``recapture`` and the test-mode check in ``flat`` catch three of the four. The fetch entry's reset value is never used, because the start always loads the entry, and the bench says so. ``make test-review`` saturates ALIGN_COUNT and DESKEW_FAIL_COUNT from counts forced a few events below 0xFFFF, and ``test=realign`` predicts DESKEW_FAIL_COUNT exactly.
      - ``mutants`` of the tile's sign-off (29 of 30, 20 of 20 control); ``make test-review`` (a wrapping counter fails it); ``test=realign`` (a read control that counts each failure twice fails it)
+   * - R30
+     - The tile's timing model gives 214 to 271 ps from ``clk`` to ``adv_ready_out`` at light loads, less than its clock tree and flag flop take alone, while the flat design gives 328 ps. The top, laid out and signed off against the model, misses the advance loop flat by 35.6 ps from ``u_tile_6`` into ``u_tile_0`` in release 1.1 (+48.8 ps in release 1.0).
+     - serious
+     - The top's layout flow times the model's arcs 30% late in its own constraints (commit cf74a8f); on that layout the flat advance loop meets by 51.1 ps (flow's extraction). Its sign-off is still to be seen, and the cause inside the model is not understood.
+     - ``make check-flat-timing`` and ``make check-advance-loop`` at the top (both fail in release 1.1)

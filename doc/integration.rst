@@ -23,8 +23,10 @@ Second       ``perak_txc-eco``,  also stops the common advance in the overrun cy
              ``txc_tile-eco``    32 lanes
 ===========  ==================  ====================================================================
 
-The second revision is the base revision's routed layout with a functional change of at most 100 gates and four flops across both levels.
-It waits for the line-card customer's approval.
+The second revision is the base revision's routed layout with a functional change of at most 100 gates and four flops across both levels, made by rewiring spare cells of the base in metal and via layers only.
+Both revisions therefore share one set of base masks, and the base layers can be released before the line-card customer decides on the overrun handling.
+The second revision changes M1 to M6 and V1 to V5 in the tile (11 masks) and M1 to M7 and V1 to V6 at the top (13 masks).
+Every later change in metal only can use the spares that remain: 180 in each tile and 469 gates and two scan flops at the top (see the specification's "Spare cells").
 To pick a revision, the chip takes that revision's GDS, netlists, Liberty and SPEF, and keeps its floorplan, since the LEF abstracts of the two revisions have the same outline, pins and blockages.
 Software tells the revisions apart by bits 7:0 of the ID register, which read 0x01 in the base revision (ID 0x54584301) and 0x02 in the second (ID 0x54584302).
 
@@ -58,28 +60,30 @@ The timing models are written from the ``func`` constraints, and scan shift is t
 The Liberty views are written one corner a session, from an SDC without a driving cell on the clock port, so that clock-to-output and hold arcs carry neither the other corner's delays nor the driving cell's.
 A flat timing run of the top with the tiles' netlists and SPEF is part of sign-off, and the worst slack of the advance loop from that run is reported for each revision.
 
-The second revision's frozen check holds the ports, pin shapes, pin order, outline, clock tree and placement of the base layout at both levels.
-It does not compare the LEF abstracts, their blockages or the supply grid, so the release build's abstracts of the two revisions were compared with ``cmp`` and are equal at both levels.
+The second revision's frozen check holds the ports, pin shapes, pin order, outline, clock tree, placement and base layers (every cell, fill included, in its place) of the base layout at both levels, and every metal and via layer above those that the edit routes.
+It does not compare the LEF abstracts or their blockages, so the release build's abstracts of the two revisions were compared with ``cmp`` and are equal at both levels.
 
 Hand-off figures
 ----------------
 
-All figures come from the release build (run record "Release 1.0"), made by ``make -j2 signoff`` from a clean clone at commit f25d7b2; the flat figures come from the project's checks run again on that build with the scripts of commit d40df8f.
+All figures come from the release build of release 1.1 (run record "Release 1.1"), made by ``make -j2 signoff`` with the release bars from a clean clone at commit d5d067d, with the top's second revision made again and signed off at commit ef978cd.
 A figure in parentheses is the second revision's.
 
 ==================================  =====================================  ===========================================
 Figure                              Value                                  Run
 ==================================  =====================================  ===========================================
 Sign-off, tile and top              SIGNOFF PASS in both revisions         the four sign-off runs
-Advance-loop slack (flat, slow)     +48.8 ps (+48.7 ps)                    ``make check-advance-loop LEVEL=perak_txc``
-Gates and flops of the change       94 gates (8 x 11 + 6), no flop         ``make check-eco``
-Cells added / moved / resized       none (tile 11 / 0 / 8, top 6 / 0 / 0)  ``make check-eco``, goal ``eco_cells_changed``
-Placed cells, tile                  18,609 (18,620)                        sign-off figure ``placed_cells``
-Placed cells, top's own             48,136 (48,142)                        sign-off figure ``placed_cells``
-Placed cells, block                 197,008 (197,102) against about        ``make power-breakdown LEVEL=perak_txc``
-                                    194,000
-Cells after synthesis, block        124,637 (124,632), tile 13,299 and     ``make power-breakdown LEVEL=perak_txc``
-                                    top 18,245 (13,297 and 18,256)
+Flat timing, top with the tiles     setup -35.6 ps (-37.2 ps), hold     ``make check-flat-timing LEVEL=perak_txc``
+                                    +9.1 ps; open (README)
+Advance-loop slack (flat, slow)     -35.6 ps (-37.2 ps); open            ``make check-advance-loop LEVEL=perak_txc``
+Gates and flops of the change       92 gates (8 x 11 + 4), no flop         ``make check-eco``
+Cells added / moved / resized       none at either level                   ``make check-eco``, ``frozen``
+Masks changed by the revision       tile M1 to M6, V1 to V5; top M1 to     ``frozen`` of the -eco runs
+                                    M7, V1 to V6
+Placed cells, tile                  18,928, spares included                sign-off figure ``placed_cells``
+Placed cells, top's own             46,920, spares included                sign-off figure ``placed_cells``
+Placed cells, block                 198,344 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
+Cells after synthesis, block        124,656, tile 13,299 and top 18,264    ``make power-breakdown LEVEL=perak_txc``
 ==================================  =====================================  ===========================================
 
 Power
@@ -92,11 +96,11 @@ Each SRAM counts at its Liberty power plus the specification's 4 mW, and every S
 Part                         Count    Base                Second revision
 ===========================  =======  ==================  ==================
 SRAMs (estimate)             32       315.5 mW            315.6 mW
-Tiles' logic                 8        61.9 mW             62.5 mW
-Tiles' clock network         8        13.4 mW             13.4 mW
-Top's own logic              1        41.8 mW             41.8 mW
-Top's own clock network      1        3.2 mW              3.2 mW
-Block (estimate)                      435.9 mW            436.6 mW
+Tiles' logic                 8        61.1 mW             61.7 mW
+Tiles' clock network         8        13.2 mW             13.3 mW
+Top's own logic              1        39.5 mW             39.5 mW
+Top's own clock network      1        3.0 mW              3.0 mW
+Block (estimate)                      432.3 mW            433.0 mW
 ===========================  =======  ==================  ==================
 
 These come from ``make power-breakdown LEVEL=perak_txc`` (``REVISION=eco``) on the top's sign-off run.
@@ -110,15 +114,15 @@ The arrivals below run from the ``clk`` pin to the clock pin of every register o
 ===========  =======  ==========  ===================  ==================  =======
 Clock        Corner   Registers   Least insertion      Most insertion      Skew
 ===========  =======  ==========  ===================  ==================  =======
-``clk``      slow     33,005      428 ps               529 ps              100 ps
-``clk``      fast     33,005      232 ps               307 ps              75 ps
-``reg_clk``  slow     138         435 ps               469 ps              34 ps
-``reg_clk``  fast     138         239 ps               258 ps              19 ps
+``clk``      slow     33,007      425 ps               519 ps              94 ps
+``clk``      fast     33,007      239 ps               305 ps              66 ps
+``reg_clk``  slow     138         430 ps               463 ps              33 ps
+``reg_clk``  fast     138         239 ps               254 ps              15 ps
 ===========  =======  ==========  ===================  ==================  =======
 
-The 64 SRAM clock pins see 480 to 522 ps at the slow corner and 277 to 306 ps at the fast one.
-The skew includes the spread between early and late arrival at one pin (up to 33 ps), which the chip's own analysis takes back as reconvergence pessimism.
-These come from ``make check-clock-insertion LEVEL=perak_txc`` (``REVISION=eco``) with the scripts of commit d40df8f, which read sign-off's extraction; the release run's own check read the flow's and gave 3 to 8 ps less.
+The 64 SRAM clock pins see 457 to 496 ps at the slow corner and 265 to 293 ps at the fast one.
+The skew includes the spread between early and late arrival at one pin (up to 30 ps), which the chip's own analysis takes back as reconvergence pessimism.
+These come from ``make check-clock-insertion LEVEL=perak_txc`` (``REVISION=eco``), which reads sign-off's extraction.
 
 Static drop
 ~~~~~~~~~~~
@@ -128,7 +132,7 @@ Part                               Drop                    Run
 =================================  ======================  =====================================
 Inside a tile, from its M6 pins    0.97% VDD, 0.87% VSS    sign-off of ``txc_tile`` (-eco alike)
 Top, from its M7 pins              1.38% VDD and VSS       sign-off of ``perak_txc`` (-eco alike)
-Top's own cells                    0.91% VDD, 0.75% VSS    ``make check-ir-top``
+Top's own cells                    0.80% VDD, 0.68% VSS    ``make check-ir-top``
 =================================  ======================  =====================================
 
 The block's drop counts from its M7 supply pins, 51 VDD and 50 VSS straps of 0.544 um that run over the whole die at a pitch of 10.668 um, each fed along its whole length in the analysis.

@@ -517,14 +517,14 @@ The mix covers every gate of the second revision (NAND2, NOR2, AOI22, AND4 and A
 Every input of a cluster is tied to its own TIELO and every output is left open.
 The cells are inserted after global placement, next to an anchor that the script finds by query, and are legalized with the rest of the design and kept from every later repair.
 
-The spares come to about 1% of each level's placed cells (18,609 in the tile and 48,136 at the top in release 1.0).
+The spares come to about 1% of each level's placed cells, 18,928 in the tile and 46,920 at the top in release 1.1.
 
 ======  ========================================================  =========  =====
 Level   Clusters                                                  Cells      Share
 ======  ========================================================  =========  =====
-Tile    one at each buffer's write-valid flop (4 x 11), the flag  191        1.03%
+Tile    one at each buffer's write-valid flop (4 x 11), the flag  191        1.01%
         cluster (15), 12 on a regular grid (12 x 11)
-Top     one each at the read control, the register block and      473 gates  0.99%
+Top     one each at the read control, the register block and      473 gates  1.01%
         the decoder interface, 24 in the spine on a grid of 8 x   and 2
         3, 16 in the channels (two in each gap between tiles,     flops
         one in each edge channel), 43 x 11
@@ -539,7 +539,7 @@ A grid point that falls on a macro moves sideways to the nearer free edge of the
 The floorplan and scan check (``make ci-floorplan`` on the placed tile, ``make floorplan-final`` on both final layouts) holds the count, the mix of every cluster, each cell within 8 um of its cluster's centre, and each anchored cluster within 16 um of the registers that it serves.
 
 The starting utilization is measured without the spares, as before (46% in the tile).
-The placed utilization with and without the spares is given in the run record of release 1.1.
+In release 1.1 the tile's placed utilization is 56.9% with the spares and 56.7% without them (run record "Release 1.1").
 
 The second revision joins each tile buffer's rule, a full adder's sum, to the flag flops through an AOI22 and an AND4, over up to 100 um of new wire.
 A full adder drives such a wire slowly (up to 410 ps in the trial edits, against about 80 ps for its own gate in the base), so the base is laid out with margin for it.
@@ -586,6 +586,10 @@ The gearbox words are registered once in the spine, because the east tiles sit a
 The receiving tile takes the largest share of the flags because it holds the AND, the multiplexer and the buffer level of the advance loop.
 That share is kept with slack to spare for the second revision.
 A script reports the worst slack of the advance loop in flat timing, and that figure, for both revisions, is handed over with the design.
+
+The top is laid out against the tile's timing model, whose clock-to-output arcs read low at the top's light loads (254 ps from ``clk`` to ``adv_ready_out[0]``, where the flat design gives 328 ps).
+The top's layout flow therefore reads its own constraint (``constraints/perak_txc.layout.sdc``), which times every arc of the tile's model 30% late in place of the functional 5%, the ratio of the two figures.
+Sign-off, the views and the flat checks read the specification's constraints only.
 
 Power
 ~~~~~

@@ -269,3 +269,39 @@ Each run is made by the make target named in its row, and a figure in parenthese
      - 0
      - 63,177
      - 55%
+
+   * - trial
+     - tile
+     - second revision's edit on bases with spares (run record "Trial of the metal-only second revision")
+     - flag flops after the edit
+     - -196.8 to +143.0
+     -
+     - +59.5
+     -
+     - 0
+     -
+     -
+
+   * - 1.1
+     - tile
+     - ``signoff`` (release bars, commit d5d067d)
+     - final, both revisions
+     - 5.1 (5.1)
+     - 0
+     - 12.6 (14.1)
+     -
+     - 0
+     - 3,756
+     - 57%
+
+   * - 1.1
+     - top
+     - ``signoff`` (release bars, commit d5d067d; second revision at ef978cd)
+     - final, both revisions
+     - 14.2 (14.8)
+     - 0
+     - 11.5 (11.7)
+     -
+     - 0
+     - 62,725
+     - 55%
