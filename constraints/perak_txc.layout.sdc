@@ -1,7 +1,5 @@
 # layout flow only, read after the functional constraints
 
-# tile clock-to-output margin
-# The tile's timing model gives 254 ps from clk to adv_ready_out[0] at the top's light loads, where the
-# flat design with the tile's own netlist and parasitics gives 328 ps, so the layout times every arc of the
-# model 30% late in place of the functional 5%.
-set_timing_derate -late -cell_delay 1.30 [get_lib_cells */txc_tile]
+# The top's layout adds no constraint of its own. Release 1.1 first timed the tile's model 30% late here,
+# because the model's clock-to-output arcs read low; the cause was the model written without the tile's
+# extracted wires (design review R31), and with them the model gives what the flat design gives.

@@ -11,7 +11,7 @@ export PLATFORM = asap7
 export VERILOG_FILES = $(TOP_BUILD)/synth/perak_txc.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/perak_txc.func.sdc
 export FUNC_SDC = $(SDC_FILE)
-# The layout's own margin on the tile's timing model (constraints/perak_txc.layout.sdc) comes on top.
+# The layout's own constraints (constraints/perak_txc.layout.sdc, none at present) come on top.
 export LAYOUT_SDC = $(PROJECT_ROOT)/constraints/perak_txc.layout.sdc
 export ADDITIONAL_LEFS = $(TILE_VIEWS)/txc_tile.lef
 export ADDITIONAL_GDS = $(TILE_VIEWS)/txc_tile.gds
