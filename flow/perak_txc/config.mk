@@ -56,7 +56,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # clock tree and repair
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/constraints.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 10
 # Before routing, hold is repaired only where it misses. Padding on estimated wires was never taken back
