@@ -76,6 +76,7 @@ GLOBAL_PLACE_FLOW := flow/common/scan.tcl flow/common/scan_stitch.tcl flow/commo
 PLACE_FLOW := flow/common/place_repair.tcl
 CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(TOP_LAYOUT_SDC)
 GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(TOP_LAYOUT_SDC)
+TOP_GLOBAL_ROUTE_FLOW := $(GLOBAL_ROUTE_FLOW) flow/perak_txc/pre_global_route.tcl
 ROUTE_FLOW := flow/common/post_route.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
 TOP_ROUTE_FLOW := flow/perak_txc/routed_repair.tcl flow/common/constraints.tcl $(TOP_LAYOUT_SDC)
 LAYOUT_SETTINGS := DONT_USE_CELLS=$(DONT_USE)
@@ -280,7 +281,7 @@ spine-top: cts-top
 
 $(TOP_RESULTS)/global_route.stamp: $(TOP_RESULTS)/cts.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc) $(TOP_CONFIG) $(TILE_VIEW_FILES) $(TOP_SDC) \
-	  $(GLOBAL_ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide),$(LAYOUT_INSTALLED))
+	  $(TOP_GLOBAL_ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide),$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/global_route.inputs.sha1: $(TOP_RESULTS)/global_route.stamp
 	$(ORFS_TOP) do-5_1_grt
