@@ -1,35 +1,35 @@
 name,figure,value
 perak_txc,bench_blocks_per_cycle,2.9412
 perak_txc,bench_cycles,3310
-perak_txc,cell_area_um2,6427.46
+perak_txc,cell_area_um2,6563.38
 perak_txc,core_area_um2,115551
 perak_txc,die_area_um2,117149
 perak_txc,excepted_endpoints,0
 perak_txc,exceptions,4
-perak_txc,hold_slack_ns,0.008474
+perak_txc,hold_slack_ns,0.006325
 perak_txc,period_ns,0.941176
-perak_txc,placed_cells_recorded,46920
-perak_txc,power_mw,435.869
-perak_txc,setup_slack_ns,0.01356
-perak_txc,synth_cells,18245
-perak_txc,timed_endpoints,55356
-perak_txc,wire_length_um,1.81068e+06
+perak_txc,placed_cells_recorded,49066
+perak_txc,power_mw,432.924
+perak_txc,setup_slack_ns,0.002576
+perak_txc,synth_cells,18270
+perak_txc,timed_endpoints,55360
+perak_txc,wire_length_um,1.73707e+06
 perak_txc-eco,bench_blocks_per_cycle,2.9412
 perak_txc-eco,bench_cycles,3310
-perak_txc-eco,cell_area_um2,6427.46
+perak_txc-eco,cell_area_um2,6563.38
 perak_txc-eco,core_area_um2,115551
 perak_txc-eco,die_area_um2,117149
 perak_txc-eco,eco_cells_changed,0
 perak_txc-eco,excepted_endpoints,0
 perak_txc-eco,exceptions,4
-perak_txc-eco,hold_slack_ns,0.008474
+perak_txc-eco,hold_slack_ns,0.006325
 perak_txc-eco,period_ns,0.941176
-perak_txc-eco,placed_cells_recorded,46920
+perak_txc-eco,placed_cells_recorded,49066
 perak_txc-eco,power_mw,436.578
-perak_txc-eco,setup_slack_ns,0.014072
-perak_txc-eco,synth_cells,18256
-perak_txc-eco,timed_endpoints,55356
-perak_txc-eco,wire_length_um,1.81108e+06
+perak_txc-eco,setup_slack_ns,0.002575
+perak_txc-eco,synth_cells,18306
+perak_txc-eco,timed_endpoints,55360
+perak_txc-eco,wire_length_um,1.73721e+06
 txc_tile,bench_cycles,2417
 txc_tile,cell_area_um2,2632.05
 txc_tile,core_area_um2,6658.28
