@@ -210,5 +210,15 @@ A reading of the released layouts and their records raised nine more cases, R17 
    * - R30
      - The tile's timing model gives 214 to 271 ps from ``clk`` to ``adv_ready_out`` at light loads, less than its clock tree and flag flop take alone, while the flat design gives 328 ps. The top, laid out and signed off against the model, misses the advance loop flat by 35.6 ps from ``u_tile_6`` into ``u_tile_0`` in release 1.1 (+48.8 ps in release 1.0).
      - serious
-     - The top's layout flow times the model's arcs 30% late in its own constraints (commit cf74a8f); on that layout the flat advance loop meets by 51.1 ps (flow's extraction). Its sign-off is still to be seen, and the cause inside the model is not understood.
-     - ``make check-flat-timing`` and ``make check-advance-loop`` at the top (both fail in release 1.1)
+     - A first fix timed the model's arcs 30% late in the top's layout constraints (commit cf74a8f). The cause was then found in the model itself (R31); with the model mended the derate was taken out again (commit d59152b).
+     - ``make check-flat-timing`` and ``make check-advance-loop`` at the top (both failed on the first release 1.1 build and pass on the release build, README)
+   * - R31
+     - Every arc of both levels' timing models left out the wires. The view script extracted the routed layout, but the timer sees an extraction only when it is written to SPEF and read back, which every other stage does. The tile's view gave 232.3 ps from ``clk`` to ``adv_ready_out[0]`` at no load (slow corner), where the tile's own timing of the same path gives 291.4 ps. Release 1.0's views carry the same fault.
+     - serious
+     - The view script writes the extraction to SPEF and reads it (commit d59152b); the tile's view then gives 291.4 ps for that arc, as the tile's own timing does (run record "Release 1.1", section "Timing models without wires").
+     - ``make check-flat-timing`` and ``make check-advance-loop`` at the top, which time the tiles' netlists with their own parasitics and failed against the top laid out on the faulty model
+   * - R32
+     - With the mended model, the top's repair after global route took the port buffer of ``dec_msg_valid0`` out to win setup, and sign-off's port-buffer check failed at the top.
+     - moderate
+     - The top's hook before global route turns buffer removal off for that stage's repair, as the repairs after placement and after detailed routing already do (commit c63bbc7).
+     - ``electrical`` (``port_buffers``) of the top's sign-off runs

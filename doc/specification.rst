@@ -587,8 +587,8 @@ The receiving tile takes the largest share of the flags because it holds the AND
 That share is kept with slack to spare for the second revision.
 A script reports the worst slack of the advance loop in flat timing, and that figure, for both revisions, is handed over with the design.
 
-The top is laid out against the tile's timing model, whose clock-to-output arcs read low at the top's light loads (254 ps from ``clk`` to ``adv_ready_out[0]``, where the flat design gives 328 ps).
-The top's layout flow therefore reads its own constraint (``constraints/perak_txc.layout.sdc``), which times every arc of the tile's model 30% late in place of the functional 5%, the ratio of the two figures.
+The top is laid out and signed off against the tile's timing model, which is written from the tile's routed layout with its extracted wires (design review R31), so its arcs give what the tile's own timing gives (291.4 ps from ``clk`` to ``adv_ready_out[0]`` at no load, slow corner).
+The top's layout flow reads a file of its own constraints (``constraints/perak_txc.layout.sdc``), which holds none at present.
 Sign-off, the views and the flat checks read the specification's constraints only.
 
 Power
