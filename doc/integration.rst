@@ -58,6 +58,7 @@ The kit has one set of extraction rules, so a single SPEF serves every corner; t
 The timing models are written from the ``func`` constraints, and scan shift is timed on the netlist and SPEF with ``NAME.shift.sdc``.
 
 The Liberty views are written one corner a session, from an SDC without a driving cell on the clock port, so that clock-to-output and hold arcs carry neither the other corner's delays nor the driving cell's.
+They time the routed layout with its extracted wires. The views of release 1.0 left those wires out (design review R31), and the tile's arc from ``clk`` to ``adv_ready_out[0]`` read 59 ps low at the slow corner with no load, so they are not to be used.
 A flat timing run of the top with the tiles' netlists and SPEF is part of sign-off, and the worst slack of the advance loop from that run is reported for each revision.
 
 The second revision's frozen check holds the ports, pin shapes, pin order, outline, clock tree, placement and base layers (every cell, fill included, in its place) of the base layout at both levels, and every metal and via layer above those that the edit routes.
@@ -66,24 +67,24 @@ It does not compare the LEF abstracts or their blockages, so the release build's
 Hand-off figures
 ----------------
 
-All figures come from the release build of release 1.1 (run record "Release 1.1"), made by ``make -j2 signoff`` with the release bars from a clean clone at commit d5d067d, with the top's second revision made again and signed off at commit ef978cd.
+All figures come from the release build of release 1.1 (run record "Release 1.1"), made by ``make -j2 signoff`` with the release bars from a clean clone at commit 70792d3 in an empty build folder.
 A figure in parentheses is the second revision's.
 
 ==================================  =====================================  ===========================================
 Figure                              Value                                  Run
 ==================================  =====================================  ===========================================
 Sign-off, tile and top              SIGNOFF PASS in both revisions         the four sign-off runs
-Flat timing, top with the tiles     setup -35.6 ps (-37.2 ps), hold     ``make check-flat-timing LEVEL=perak_txc``
-                                    +9.1 ps; open (README)
-Advance-loop slack (flat, slow)     -35.6 ps (-37.2 ps); open            ``make check-advance-loop LEVEL=perak_txc``
+Flat timing, top with the tiles     setup +43.0 ps (+29.8 ps), hold        ``make check-flat-timing LEVEL=perak_txc``
+                                    +10.1 ps (+10.1 ps)
+Advance-loop slack (flat, slow)     +50.2 ps (+48.5 ps)                    ``make check-advance-loop LEVEL=perak_txc``
 Gates and flops of the change       92 gates (8 x 11 + 4), no flop         ``make check-eco``
 Cells added / moved / resized       none at either level                   ``make check-eco``, ``frozen``
 Masks changed by the revision       tile M1 to M6, V1 to V5; top M1 to     ``frozen`` of the -eco runs
                                     M7, V1 to V6
 Placed cells, tile                  18,928, spares included                sign-off figure ``placed_cells``
-Placed cells, top's own             46,920, spares included                sign-off figure ``placed_cells``
-Placed cells, block                 198,344 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
-Cells after synthesis, block        124,656, tile 13,299 and top 18,264    ``make power-breakdown LEVEL=perak_txc``
+Placed cells, top's own             49,066, spares included                sign-off figure ``placed_cells``
+Placed cells, block                 200,490 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
+Cells after synthesis, block        124,662, tile 13,299 and top 18,270    ``make power-breakdown LEVEL=perak_txc``
 ==================================  =====================================  ===========================================
 
 Power
@@ -98,9 +99,9 @@ Part                         Count    Base                Second revision
 SRAMs (estimate)             32       315.5 mW            315.6 mW
 Tiles' logic                 8        61.1 mW             61.7 mW
 Tiles' clock network         8        13.2 mW             13.3 mW
-Top's own logic              1        39.5 mW             39.5 mW
-Top's own clock network      1        3.0 mW              3.0 mW
-Block (estimate)                      432.3 mW            433.0 mW
+Top's own logic              1        39.9 mW             39.9 mW
+Top's own clock network      1        3.1 mW              3.1 mW
+Block (estimate)                      432.9 mW            433.6 mW
 ===========================  =======  ==================  ==================
 
 These come from ``make power-breakdown LEVEL=perak_txc`` (``REVISION=eco``) on the top's sign-off run.
@@ -109,19 +110,19 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The chip balances its clock tree against the arrival at the block's registers.
-The arrivals below run from the ``clk`` pin to the clock pin of every register of the block, the tiles' included, in the flat routed design without on-chip variation, and are the same in both revisions.
+The arrivals below run from the ``clk`` pin to the clock pin of every register of the block, the tiles' included, in the flat routed design without on-chip variation, and are the same in both revisions (the second revision's ``clk`` skew at the slow corner is 73 ps).
 
 ===========  =======  ==========  ===================  ==================  =======
 Clock        Corner   Registers   Least insertion      Most insertion      Skew
 ===========  =======  ==========  ===================  ==================  =======
-``clk``      slow     33,007      425 ps               519 ps              94 ps
-``clk``      fast     33,007      239 ps               305 ps              66 ps
-``reg_clk``  slow     138         430 ps               463 ps              33 ps
-``reg_clk``  fast     138         239 ps               254 ps              15 ps
+``clk``      slow     33,007      445 ps               519 ps              74 ps
+``clk``      fast     33,007      248 ps               296 ps              48 ps
+``reg_clk``  slow     138         475 ps               507 ps              31 ps
+``reg_clk``  fast     138         270 ps               285 ps              15 ps
 ===========  =======  ==========  ===================  ==================  =======
 
-The 64 SRAM clock pins see 457 to 496 ps at the slow corner and 265 to 293 ps at the fast one.
-The skew includes the spread between early and late arrival at one pin (up to 30 ps), which the chip's own analysis takes back as reconvergence pessimism.
+The 64 SRAM clock pins see 450 to 488 ps at the slow corner and 253 to 282 ps at the fast one.
+The skew includes the spread between early and late arrival at one pin (up to 33 ps), which the chip's own analysis takes back as reconvergence pessimism.
 These come from ``make check-clock-insertion LEVEL=perak_txc`` (``REVISION=eco``), which reads sign-off's extraction.
 
 Static drop
