@@ -5,13 +5,10 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Extracted wires reach the timer through a SPEF file.
+# wires as extracted for the closing check or the views
 set routed [expr {[string index $stage 0] >= 5}]
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/${stage}_$::env(CORNERS).spef
-  write_spef $spef
-  read_spef $spef
+  read_spef $::env(RESULTS_DIR)/[expr {$stage eq "6_final" ? "6_final" : "5_2_route"}].spef
 }
 
 # The project's constraints are read as sign-off reads them, one corner a session and after the
@@ -47,3 +44,6 @@ foreach vt {L R SL} {
   puts [format "cells %s %d (%.1f%%)" $vt $count [expr {100.0 * $count / $total}]]
 }
 puts "cells total $total"
+
+# buffers, inverters and hold cells, by the step that inserted them
+source [file join [file dirname [file normalize [info script]]] cell_counts.tcl]

@@ -18,12 +18,10 @@ if {$tree_built} { set ::clock_tree_built 1 }
 read_sdc $copy
 if {$tree_built} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
-# Extracted wires reach the timer through a SPEF file; without it every arc of the model leaves out the wires.
+# The final wires come from the extraction that the stage made as sign-off extracts them; without them
+# every arc of the model leaves out the wires.
 if {[string index $stage 0] >= 5} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/views_$::env(CORNERS).spef
-  write_spef $spef
-  read_spef $spef
+  read_spef $::env(RESULTS_DIR)/$stage.spef
 } else {
   estimate_parasitics -placement
 }

@@ -63,8 +63,10 @@ export SETUP_SLACK_MARGIN = 10
 # and left decoder inputs 30 to 50 ps past their hold at the fast corner and short of setup at the slow one.
 export HOLD_SLACK_MARGIN = -1
 
-# repair after routing, one corner a session (flow/perak_txc/routed_repair.tcl)
-# Sign-off's own extraction timed the decoder ports up to 7 ps worse than the flow's, so both margins
-# are the 5 ps aim plus that.
+# repair after routing (flow/common/routed_repair.tcl) and the closing check
+# The wires are extracted as sign-off extracts them, so the repair aims 2 ps past the closing margins
+# only for the reroute that follows it.
 export ROUTED_SETUP_MARGIN = 12
-export ROUTED_HOLD_MARGIN = 12
+export ROUTED_HOLD_MARGIN = 7
+export CLOSING_SETUP_MARGIN = 10
+export CLOSING_HOLD_MARGIN = 5

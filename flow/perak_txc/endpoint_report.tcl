@@ -5,10 +5,7 @@ read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set routed [expr {[string index $stage 0] >= 5}]
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(OBJECTS_DIR)/${stage}_$::env(CORNERS).spef
-  write_spef $spef
-  read_spef $spef
+  read_spef $::env(RESULTS_DIR)/[expr {$stage eq "6_final" ? "6_final" : "5_2_route"}].spef
 }
 set tree_built [expr {[string index $stage 0] >= 4}]
 if {$tree_built} { set ::clock_tree_built 1 }

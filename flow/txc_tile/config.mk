@@ -58,6 +58,9 @@ export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 20
 
-# routing
+# routing, and the closing check on wires extracted as sign-off extracts them
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_route.tcl
+export ROUTED_SETUP_MARGIN = 12
 export ROUTED_HOLD_MARGIN = 10
+export CLOSING_SETUP_MARGIN = 10
+export CLOSING_HOLD_MARGIN = 5
