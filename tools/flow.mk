@@ -70,6 +70,46 @@ report_stage = for sdc in $(3); do \
   done; \
 done
 
+# Routed repair and its closing check, on wires extracted as sign-off extracts them (OpenROAD's extraction
+# from the DEF, flow/common/extract_routed.tcl). The router's own extraction timed the top's clock 9 ps early
+# and its decoder inputs 4 ps optimistic against sign-off's, on the release build of 1.1.
+# The repair sessions in $(3) run first, one corner each. Then each round extracts the final wires and times
+# both corners; a corner that misses a closing margin is repaired again, and the stage stops after
+# CLOSING_ROUNDS rounds of repair.
+# $(1) flow call, $(2) results folder, $(3) first repair sessions
+OPENROAD_EXTRACT := $(shell command -v openroad)
+CLOSING_ROUNDS := 3
+ROUTED_HOLD_ARGS := -hold_missed_only
+routed_closing = set -e; reports=$$(dirname $(2) | sed 's|/results/|/reports/|')/$$(basename $(2)); \
+  extract() { $(1) run OPENROAD_EXE=$(OPENROAD_EXTRACT) RUN_SCRIPT=$(CURDIR)/flow/common/extract_routed.tcl \
+    EXTRACT_DEF=$(2)/5_2_route.def EXTRACT_SPEF=$(2)/5_2_route.spef RUN_LOG_NAME_STEM=5_2_extract_$$1 > /dev/null; }; \
+  ODB_FILE=$(2)/5_2_route.odb DEF_FILE=$(2)/5_2_route.def $(LAYPNR) -exit -no_splash $(FLOW_HOME)/scripts/write_def.tcl > /dev/null; \
+  sessions="$(3)"; round=0; \
+  while true; do \
+    for session in $$sessions; do \
+      extract $$session; \
+      corners=$${session\#*_}; [ $$corners != both ] || corners="slow fast"; \
+      $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/routed_repair.tcl CORNERS="$$corners" ROUTED_SPEF=$(2)/5_2_route.spef \
+        ROUTED_HOLD_ARGS='$(ROUTED_HOLD_ARGS)' RUN_LOG_NAME_STEM=5_2_repair_$$session > /dev/null; \
+    done; \
+    round=$$((round + 1)); extract closing_$$round; missed=""; \
+    for corner in slow fast; do \
+      rm -f $$reports/5_2_closing_$$corner.verdict; \
+      $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/closing.tcl CORNERS=$$corner ROUTED_SPEF=$(2)/5_2_route.spef \
+        RUN_LOG_NAME_STEM=5_2_closing_$${round}_$$corner > /dev/null; \
+      echo "closing round $$round: $$(cat $$reports/5_2_closing_$$corner.verdict)"; \
+      cp $$reports/5_2_closing_$$corner.rpt $$reports/5_2_closing_$${round}_$$corner.rpt; \
+      missed="$$missed $$(sed -n 's/.* missed //p' $$reports/5_2_closing_$$corner.verdict)"; \
+    done; \
+    sessions="$$(case "$$missed" in *setup*) echo c$${round}_slow;; esac) $$(case "$$missed" in *hold*) echo c$${round}_both;; esac)"; \
+    [ -n "$${sessions// }" ] || break; \
+    [ $$round -le $(CLOSING_ROUNDS) ] || { echo "closing: margins missed after $(CLOSING_ROUNDS) rounds of repair"; exit 1; }; \
+  done
+
+# the final layout's wires for its reports and views, extracted as above
+extract_final = $(1) run OPENROAD_EXE=$(OPENROAD_EXTRACT) RUN_SCRIPT=$(CURDIR)/flow/common/extract_routed.tcl \
+  EXTRACT_DEF=$(2)/6_final.def EXTRACT_SPEF=$(2)/6_final.spef RUN_LOG_NAME_STEM=6_extract > /dev/null
+
 # hooks that each layout stage reads besides its level's config.mk, and the settings of every stage
 FLOORPLAN_FLOW := flow/common/scan.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
 GLOBAL_PLACE_FLOW := flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
@@ -77,8 +117,9 @@ PLACE_FLOW := flow/common/place_repair.tcl
 CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(TOP_LAYOUT_SDC)
 GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(TOP_LAYOUT_SDC)
 TOP_GLOBAL_ROUTE_FLOW := $(GLOBAL_ROUTE_FLOW) flow/perak_txc/pre_global_route.tcl
-ROUTE_FLOW := flow/common/post_route.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
-TOP_ROUTE_FLOW := flow/perak_txc/routed_repair.tcl flow/common/constraints.tcl $(TOP_LAYOUT_SDC)
+CLOSING_FLOW := flow/common/routed_repair.tcl flow/common/closing.tcl flow/common/extract_routed.tcl
+ROUTE_FLOW := flow/common/post_route.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(CLOSING_FLOW)
+TOP_ROUTE_FLOW := flow/common/constraints.tcl $(TOP_LAYOUT_SDC) $(CLOSING_FLOW)
 LAYOUT_SETTINGS := DONT_USE_CELLS=$(DONT_USE)
 
 # tile layout
@@ -140,10 +181,13 @@ $(TILE_RESULTS)/global_route.inputs.sha1: $(TILE_RESULTS)/global_route.stamp
 
 $(TILE_RESULTS)/route.stamp: $(TILE_RESULTS)/global_route.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide) $(TILE_CONFIG) $(TILE_SDC) \
-	  $(ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,5_route.odb 5_route.sdc),$(LAYOUT_INSTALLED))
+	  $(ROUTE_FLOW),$(LAYOUT_SETTINGS) ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS) CLOSING_ROUNDS=$(CLOSING_ROUNDS), \
+	  $(addprefix $(TILE_RESULTS)/,5_route.odb 5_route.sdc 5_2_route.spef),$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/route.inputs.sha1: $(TILE_RESULTS)/route.stamp
-	$(ORFS_TILE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_TILE) do-5_2_route
+	$(call routed_closing,$(ORFS_TILE),$(TILE_RESULTS),)
+	$(ORFS_TILE) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
 # The stock finish merges the GDS again at every call, and the new file differs from the last one even for
@@ -157,12 +201,13 @@ $(TILE_RESULTS)/finish.stamp: $(TILE_RESULTS)/route.inputs.sha1 FORCE
 
 $(TILE_RESULTS)/finish.inputs.sha1: $(TILE_RESULTS)/finish.stamp
 	$(ORFS_TILE) do-finish do-gds
+	$(call extract_final,$(ORFS_TILE),$(TILE_RESULTS))
 	cp $(TILE_RESULTS)/6_final.def $(TILE_WORK)/final.def
 	cp $(TILE_RESULTS)/6_final.gds $(TILE_WORK)/final.gds
 	cp $< $@
 
 # stage reports, started again by a new layout or a new report script
-TILE_REPORT_READS := flow/common/report_stage.tcl $(TILE_SDC)
+TILE_REPORT_READS := flow/common/report_stage.tcl flow/common/cell_counts.tcl $(TILE_SDC)
 
 $(TILE_RESULTS)/place_reports.stamp: $(TILE_RESULTS)/place.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(TILE_RESULTS)/3_place.odb $(TILE_REPORT_READS),,,$(LAYOUT_INSTALLED))
@@ -179,14 +224,14 @@ $(TILE_RESULTS)/cts_reports.inputs.sha1: $(TILE_RESULTS)/cts_reports.stamp
 	cp $< $@
 
 $(TILE_RESULTS)/route_reports.stamp: $(TILE_RESULTS)/route.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TILE_RESULTS)/5_route.odb $(TILE_REPORT_READS),,,$(LAYOUT_INSTALLED))
+	+@$(call stage_stamp,$(TILE_RESULTS)/5_route.odb $(TILE_RESULTS)/5_2_route.spef $(TILE_REPORT_READS),,,$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/route_reports.inputs.sha1: $(TILE_RESULTS)/route_reports.stamp
 	$(call report_stage,5_route,$(ORFS_TILE),$(TILE_SDC))
 	cp $< $@
 
 $(TILE_RESULTS)/finish_reports.stamp: $(TILE_RESULTS)/finish.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TILE_RESULTS)/6_final.odb $(TILE_REPORT_READS) constraints/txc_tile.shift.sdc,,,$(LAYOUT_INSTALLED))
+	+@$(call stage_stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef $(TILE_REPORT_READS) constraints/txc_tile.shift.sdc,,,$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/finish_reports.inputs.sha1: $(TILE_RESULTS)/finish_reports.stamp
 	$(call report_stage,6_final,$(ORFS_TILE),$(TILE_SDC) constraints/txc_tile.shift.sdc)
@@ -288,24 +333,17 @@ $(TOP_RESULTS)/global_route.inputs.sha1: $(TOP_RESULTS)/global_route.stamp
 	cp $< $@
 
 # The top's routed repair runs outside the router's session, one corner a session, slow and fast
-# twice and then slow again, so that setup is checked after the last hold buffers and their reroute.
-# It rewrites the detailed route's database, so the two always run together.
-# laypnr's hold repair also pads ends that meet the margin narrowly, which on the decoder inputs cost
-# slow-corner setup, so it pads only the ends that miss.
-ROUTED_HOLD_ARGS := -hold_missed_only
-ROUTED_SESSIONS := 1_slow 1_fast 2_slow 2_fast 3_slow
+# twice and then slow again, before the closing check.
+ROUTED_SESSIONS := 1_slow 1_both 2_slow 2_both
 
 $(TOP_RESULTS)/route.stamp: $(TOP_RESULTS)/global_route.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide) $(TOP_CONFIG) $(TILE_VIEW_FILES) \
-	  $(TOP_SDC) $(TOP_ROUTE_FLOW),$(LAYOUT_SETTINGS) ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS) ROUTED_SESSIONS=$(ROUTED_SESSIONS), \
-	  $(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc),$(LAYOUT_INSTALLED))
+	  $(TOP_SDC) $(TOP_ROUTE_FLOW),$(LAYOUT_SETTINGS) ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS) ROUTED_SESSIONS=$(ROUTED_SESSIONS) \
+	  CLOSING_ROUNDS=$(CLOSING_ROUNDS),$(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc 5_2_route.spef),$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/route.inputs.sha1: $(TOP_RESULTS)/route.stamp
 	$(ORFS_TOP) do-5_2_route
-	for session in $(ROUTED_SESSIONS); do \
-	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/perak_txc/routed_repair.tcl CORNERS=$$(cut -d_ -f2 <<< $$session) \
-	    ROUTED_HOLD_ARGS='$(ROUTED_HOLD_ARGS)' RUN_LOG_NAME_STEM=5_2_repair_$$session || exit 1; \
-	done
+	$(call routed_closing,$(ORFS_TOP),$(TOP_RESULTS),$(ROUTED_SESSIONS))
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
@@ -317,12 +355,13 @@ $(TOP_RESULTS)/finish.stamp: $(TOP_RESULTS)/route.inputs.sha1 FORCE
 
 $(TOP_RESULTS)/finish.inputs.sha1: $(TOP_RESULTS)/finish.stamp
 	$(ORFS_TOP) do-finish do-gds
+	$(call extract_final,$(ORFS_TOP),$(TOP_RESULTS))
 	cp $(TOP_RESULTS)/6_final.def $(TOP_WORK)/final.def
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/final.gds
 	cp $< $@
 
 # stage reports, and the failing endpoints by interface with the advance loop at the slow corner
-TOP_REPORT_READS := flow/common/report_stage.tcl $(TOP_SDC) $(TILE_VIEW_FILES)
+TOP_REPORT_READS := flow/common/report_stage.tcl flow/common/cell_counts.tcl $(TOP_SDC) $(TILE_VIEW_FILES)
 report_endpoints = $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/perak_txc/endpoint_report.tcl STAGE_ODB=$(1).odb \
   REPORT_SDC=$(CURDIR)/$(TOP_SDC) CORNERS=slow RUN_LOG_NAME_STEM=$(1)_endpoints
 
@@ -343,7 +382,7 @@ $(TOP_RESULTS)/cts_reports.inputs.sha1: $(TOP_RESULTS)/cts_reports.stamp
 	cp $< $@
 
 $(TOP_RESULTS)/route_reports.stamp: $(TOP_RESULTS)/route.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_REPORT_READS) flow/perak_txc/endpoint_report.tcl,,,$(LAYOUT_INSTALLED))
+	+@$(call stage_stamp,$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_2_route.spef $(TOP_REPORT_READS) flow/perak_txc/endpoint_report.tcl,,,$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/route_reports.inputs.sha1: $(TOP_RESULTS)/route_reports.stamp
 	$(call report_stage,5_route,$(ORFS_TOP),$(TOP_SDC))
@@ -351,7 +390,7 @@ $(TOP_RESULTS)/route_reports.inputs.sha1: $(TOP_RESULTS)/route_reports.stamp
 	cp $< $@
 
 $(TOP_RESULTS)/finish_reports.stamp: $(TOP_RESULTS)/finish.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_REPORT_READS) constraints/perak_txc.shift.sdc,,,$(LAYOUT_INSTALLED))
+	+@$(call stage_stamp,$(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_REPORT_READS) constraints/perak_txc.shift.sdc,,,$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/finish_reports.inputs.sha1: $(TOP_RESULTS)/finish_reports.stamp
 	$(call report_stage,6_final,$(ORFS_TOP),$(TOP_SDC) constraints/perak_txc.shift.sdc)
@@ -483,12 +522,13 @@ $(TILE_ECO_RESULTS)/finish.stamp: $(TILE_ECO_RESULTS)/edit.inputs.sha1 FORCE
 
 $(TILE_ECO_RESULTS)/finish.inputs.sha1: $(TILE_ECO_RESULTS)/finish.stamp
 	$(ORFS_TILE_ECO) do-finish do-gds
+	$(call extract_final,$(ORFS_TILE_ECO),$(TILE_ECO_RESULTS))
 	cp $(TILE_ECO_RESULTS)/6_final.def $(TILE_WORK)/eco_final.def
 	cp $(TILE_ECO_RESULTS)/6_final.gds $(TILE_WORK)/eco_final.gds
 	cp $< $@
 
 $(TILE_ECO_RESULTS)/finish_reports.stamp: $(TILE_ECO_RESULTS)/finish.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TILE_ECO_RESULTS)/6_final.odb $(TILE_REPORT_READS) constraints/txc_tile.shift.sdc,,,$(LAYOUT_INSTALLED))
+	+@$(call stage_stamp,$(TILE_ECO_RESULTS)/6_final.odb $(TILE_ECO_RESULTS)/6_final.spef $(TILE_REPORT_READS) constraints/txc_tile.shift.sdc,,,$(LAYOUT_INSTALLED))
 
 $(TILE_ECO_RESULTS)/finish_reports.inputs.sha1: $(TILE_ECO_RESULTS)/finish_reports.stamp
 	$(call report_stage,6_final,$(ORFS_TILE_ECO),$(TILE_SDC) constraints/txc_tile.shift.sdc)
@@ -535,12 +575,13 @@ $(TOP_ECO_RESULTS)/finish.stamp: $(TOP_ECO_RESULTS)/edit.inputs.sha1 FORCE
 
 $(TOP_ECO_RESULTS)/finish.inputs.sha1: $(TOP_ECO_RESULTS)/finish.stamp
 	$(ORFS_TOP_ECO) do-finish do-gds
+	$(call extract_final,$(ORFS_TOP_ECO),$(TOP_ECO_RESULTS))
 	cp $(TOP_ECO_RESULTS)/6_final.def $(TOP_WORK)/eco_final.def
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_WORK)/eco_final.gds
 	cp $< $@
 
 $(TOP_ECO_RESULTS)/finish_reports.stamp: $(TOP_ECO_RESULTS)/finish.inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TOP_ECO_RESULTS)/6_final.odb flow/common/report_stage.tcl $(TOP_SDC) $(TILE_ECO_VIEW_FILES) \
+	+@$(call stage_stamp,$(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.spef flow/common/report_stage.tcl flow/common/cell_counts.tcl $(TOP_SDC) $(TILE_ECO_VIEW_FILES) \
 	  constraints/perak_txc.shift.sdc,,,$(LAYOUT_INSTALLED))
 
 $(TOP_ECO_RESULTS)/finish_reports.inputs.sha1: $(TOP_ECO_RESULTS)/finish_reports.stamp
