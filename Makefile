@@ -160,6 +160,8 @@ signoff: signoff-base signoff-eco
 	$(MAKE) -j1 --no-print-directory check-clock-insertion LEVEL=perak_txc REVISION=eco
 	$(MAKE) -j1 --no-print-directory power-breakdown LEVEL=perak_txc
 	$(MAKE) -j1 --no-print-directory power-breakdown LEVEL=perak_txc REVISION=eco
+	$(MAKE) -j1 --no-print-directory check-lane-bus LEVEL=perak_txc
+	$(MAKE) -j1 --no-print-directory check-lane-bus LEVEL=perak_txc REVISION=eco
 
 synth: synth-tile synth-top
 place: place-tile place-top

@@ -5,7 +5,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 SIGNOFF_DIR ?= $(BUILD)/signoff
 CHECK_OUT = $(CHECKS_DIR)/$(LEVEL)$(revision_suffix)
 
-.PHONY: checks check-flat-timing check-clock-insertion check-advance-loop check-scan-shift check-targets check-ir-top check-eco power-breakdown
+.PHONY: checks check-flat-timing check-clock-insertion check-advance-loop check-lane-bus check-scan-shift check-targets check-ir-top check-eco power-breakdown
 
 checks: check-flat-timing check-advance-loop check-scan-shift check-targets
 
@@ -19,6 +19,7 @@ corner_libs = $(foreach flavor,R L SL,$(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,
   SIMPLE_$(flavor)VT_$(1)_nldm_211120.lib.gz)) $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
 SDC_func ?= constraints/$(LEVEL).func.sdc
 SDC_shift ?= constraints/$(LEVEL).shift.sdc
+BLOCK_SDC_func ?= $(patsubst %,constraints/%.func.sdc,$(BLOCKS_$(LEVEL)))
 
 CHECK_ENV = LEVEL=$(LEVEL) BLOCKS='$(BLOCKS_$(LEVEL))' OUT=$(CHECK_OUT) \
   SIGNOFF_OUT=$(SIGNOFF_DIR) SIGNOFF_SUFFIX=$(revision_suffix) FLOW_RESULTS=$(call flow_results,%) \
@@ -26,12 +27,13 @@ CHECK_ENV = LEVEL=$(LEVEL) BLOCKS='$(BLOCKS_$(LEVEL))' OUT=$(CHECK_OUT) \
   SDC_func=$(SDC_func) SDC_shift=$(SDC_shift) TYPICAL_ONLY_CELLS=fakeregfile_128x64
 
 # the session's own lines go to NAME.txt, which decides the verdict, and the rest to NAME.log
+# $(1) script, $(2) verdict, $(3) settings, $(4) NAME when it is not the script's
 define check_session
 status=0; \
-$(call run_layout_script,signoff/$(1).tcl,$(CHECK_ENV) $(3),$(CHECK_OUT)/$(1).log) || status=$$?; \
-cat $(CHECK_OUT)/$(1).txt 2>/dev/null || true; \
-if ! grep -q '^$(2) PASS' $(CHECK_OUT)/$(1).txt 2>/dev/null; then \
-  grep -q '^$(2) FAIL' $(CHECK_OUT)/$(1).txt 2>/dev/null || echo "$(2) FAIL: the session stopped (exit $$status), see $(CHECK_OUT)/$(1).log"; \
+$(call run_layout_script,signoff/$(1).tcl,$(CHECK_ENV) $(3),$(CHECK_OUT)/$(or $(4),$(1)).log) || status=$$?; \
+cat $(CHECK_OUT)/$(or $(4),$(1)).txt 2>/dev/null || true; \
+if ! grep -q '^$(2) PASS' $(CHECK_OUT)/$(or $(4),$(1)).txt 2>/dev/null; then \
+  grep -q '^$(2) FAIL' $(CHECK_OUT)/$(or $(4),$(1)).txt 2>/dev/null || echo "$(2) FAIL: the session stopped (exit $$status), see $(CHECK_OUT)/$(or $(4),$(1)).log"; \
   exit 1; \
 fi
 endef
@@ -76,6 +78,16 @@ check-advance-loop:
 	mkdir -p $(CHECK_OUT)
 	rm -f $(CHECK_OUT)/advance_loop.txt
 	@$(call check_session,advance_loop,ADVANCE LOOP,MODE=func CORNER=slow)
+
+# lane bus arrivals of the flat top against the receiving tile's own input budget, each corner in a session of its own
+check-lane-bus:
+	mkdir -p $(CHECK_OUT)
+	rm -f $(CHECK_OUT)/lane_bus_budget_*.txt
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  ($(call check_session,lane_bus_budget,LANE BUS,MODE=func CORNER=$$corner BLOCK_SDC=$(BLOCK_SDC_func),lane_bus_budget_$$corner)) || failed=1; \
+	done; \
+	exit $$failed
 
 # scan shift through every chain of the stitched netlists
 STDCELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
