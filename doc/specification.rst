@@ -587,6 +587,27 @@ The receiving tile takes the largest share of the flags because it holds the AND
 That share is kept with slack to spare for the second revision.
 A script reports the worst slack of the advance loop in flat timing, and that figure, for both revisions, is handed over with the design.
 
+The constraints of the receiving tile give the driving tile's and the top's shares of the lane bus, 70% of the period, as one input delay of 0.70 x 941.176 = 658.8 ps after the mean clock arrival of the tile's flops, and a hold bound of 0 ps.
+The tile's own timing holds only while the flat top delivers every bit inside that window.
+``make check-lane-bus LEVEL=perak_txc`` checks this in the flat top with sign-off's parasitics and 5% OCV, in ``func`` at both corners, and reads the fraction from the tile constraints.
+For each tile instance the mean is taken over the clock pins of its 3,053 flops, each at the midpoint of its early and late arrival, and the SRAM and clock-gate pins are left out, as in the tile constraints.
+The timer does not split the wire on which a tile pin lies, so the latest arrival is taken at the input buffer in the tile and the earliest at the cell that drives the net, and both err toward a smaller margin.
+Every tile must keep both margins at both corners.
+The release build of 1.1 gives these worst figures over the eight tiles, counted from each tile's own mean, and its second revision (``REVISION=eco``) gives the same margins.
+
+======  ===========  ========  ===================  =========  ==============================
+Corner  Bound        Budget    Worst arrival        Margin     Pin
+======  ===========  ========  ===================  =========  ==============================
+slow    latest       658.8 ps  672.6 ps             -13.8 ps   ``u_tile_5/bus_in_data[378]``
+slow    earliest     0 ps      48.7 ps              +48.7 ps   ``u_tile_3/bus_in_data[613]``
+fast    latest       658.8 ps  406.3 ps             +252.5 ps  ``u_tile_5/bus_in_data[348]``
+fast    earliest     0 ps      17.5 ps              +17.5 ps   ``u_tile_3/bus_in_data[613]``
+======  ===========  ========  ===================  =========  ==============================
+
+At the slow corner ``u_tile_5`` misses the budget on 3 of its 864 lane bus pins, at worst on ``bus_in_data[378]``, which ``u_tile_3`` drives across the spine, and ``u_tile_2`` keeps 2.1 ps.
+That path still meets setup in flat timing by 50.2 ps, because the receiving tile uses less than its share.
+Note that the tile's own timing counts the input delay from the late clock arrival of its reference register and adds the delay of its driving cell, so its own runs are harder than this budget by about half the spread between early and late clock arrival.
+
 The top is laid out and signed off against the tile's timing model, which is written from the tile's routed layout with its extracted wires (design review R31), so its arcs give what the tile's own timing gives (291.4 ps from ``clk`` to ``adv_ready_out[0]`` at no load, slow corner).
 The top's layout flow reads a file of its own constraints (``constraints/perak_txc.layout.sdc``), which holds none at present.
 Sign-off, the views and the flat checks read the specification's constraints only.
