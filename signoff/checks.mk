@@ -26,11 +26,15 @@ CHECK_ENV = LEVEL=$(LEVEL) BLOCKS='$(BLOCKS_$(LEVEL))' OUT=$(CHECK_OUT) \
   LIBS_slow='$(call corner_libs,SS)' LIBS_fast='$(call corner_libs,FF)' \
   SDC_func=$(SDC_func) SDC_shift=$(SDC_shift) TYPICAL_ONLY_CELLS=fakeregfile_128x64
 
+# sessions that must time a level exactly as sign-off does
+OPENROAD ?= openroad
+run_timing_script = $(2) $(OPENROAD) -exit -no_splash -threads $(CHECK_THREADS) $(1) > $(3) 2>&1
+
 # the session's own lines go to NAME.txt, which decides the verdict, and the rest to NAME.log
-# $(1) script, $(2) verdict, $(3) settings, $(4) NAME when it is not the script's
+# $(1) script, $(2) verdict, $(3) settings, $(4) NAME when it is not the script's, $(5) runner when not run_layout_script
 define check_session
 status=0; \
-$(call run_layout_script,signoff/$(1).tcl,$(CHECK_ENV) $(3),$(CHECK_OUT)/$(or $(4),$(1)).log) || status=$$?; \
+$(call $(or $(5),run_layout_script),signoff/$(1).tcl,$(CHECK_ENV) $(3),$(CHECK_OUT)/$(or $(4),$(1)).log) || status=$$?; \
 cat $(CHECK_OUT)/$(or $(4),$(1)).txt 2>/dev/null || true; \
 if ! grep -q '^$(2) PASS' $(CHECK_OUT)/$(or $(4),$(1)).txt 2>/dev/null; then \
   grep -q '^$(2) FAIL' $(CHECK_OUT)/$(or $(4),$(1)).txt 2>/dev/null || echo "$(2) FAIL: the session stopped (exit $$status), see $(CHECK_OUT)/$(or $(4),$(1)).log"; \
@@ -79,13 +83,16 @@ check-advance-loop:
 	rm -f $(CHECK_OUT)/advance_loop.txt
 	@$(call check_session,advance_loop,ADVANCE LOOP,MODE=func CORNER=slow)
 
-# lane bus arrivals of the flat top against the receiving tile's own input budget, each corner in a session of its own
+# lane bus arrivals of the flat top in the receiving tile's own frame, from a tile session and a flat session at each corner
 check-lane-bus:
 	mkdir -p $(CHECK_OUT)
-	rm -f $(CHECK_OUT)/lane_bus_budget_*.txt
+	rm -f $(CHECK_OUT)/lane_bus_*.txt $(CHECK_OUT)/lane_bus_tile_*.arrivals
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
-	  ($(call check_session,lane_bus_budget,LANE BUS,MODE=func CORNER=$$corner BLOCK_SDC=$(BLOCK_SDC_func),lane_bus_budget_$$corner)) || failed=1; \
+	  arrivals=$(CHECK_OUT)/lane_bus_tile_$$corner.arrivals; \
+	  ($(call check_session,lane_bus_tile,TILE FRAME,MODE=func CORNER=$$corner BLOCK='$(BLOCKS_$(LEVEL))' BLOCK_SDC='$(BLOCK_SDC_func)' \
+	    LEFS='$(TARGET_LEFS_$(BLOCKS_$(LEVEL)))' ARRIVALS=$$arrivals,lane_bus_tile_$$corner,run_timing_script)) || failed=1; \
+	  ($(call check_session,lane_bus_budget,LANE BUS,MODE=func CORNER=$$corner ARRIVALS=$$arrivals,lane_bus_budget_$$corner)) || failed=1; \
 	done; \
 	exit $$failed
 

@@ -11,123 +11,153 @@ foreach name $blocks {
 }
 if {![dict size $tiles]} { stop "$level holds no tile instance" }
 
-# receiving tile's budget, as its own constraints give it
-set tile_sdc $::env(BLOCK_SDC)
-if {[catch {open $tile_sdc} channel]} { stop "no tile constraints $tile_sdc" }
-set text [read $channel]
+# arrivals of the tile alone, from the tile session of this corner
+set file $::env(ARRIVALS)
+if {[catch {open $file} channel]} { stop "no arrivals of the tile alone ($file)" }
+set lines [split [string trimright [read $channel] \n] \n]
 close $channel
-if {![regexp -line {^set period ([0-9.]+)$} $text -> tile_period]} { stop "no period in $tile_sdc" }
-if {![regexp -line {^set bus_in \[get_ports \{bus_in_data\[\*\] bus_in_flags\[\*\]\}\]$} $text]} {
-  stop "no lane bus inputs (bus_in) in $tile_sdc"
-}
-if {![regexp -line {^set_input_delay \S+ -max \[expr \{(0\.[0-9]+) \* \$period\}\] \$bus_in$} $text -> fraction]} {
-  stop "no fraction of the period in the -max input delay of bus_in in $tile_sdc"
-}
-if {![regexp -line {^set_input_delay \S+ -min ([0-9.]+) \$bus_in$} $text -> least]} {
-  stop "no -min input delay of bus_in in $tile_sdc"
-}
-set period [get_property [get_clocks clk] period]
-if {abs($period - $tile_period) > 0.001} { stop "clk is $period ps at $level and $tile_period ps in $tile_sdc" }
-set most [expr {$fraction * $tile_period}]
-say [format "budget of the lane bus inputs: -max %s of %s ps (%.1f ps) and -min %s ps from the mean clock arrival, in %s" \
-  $fraction $tile_period $most $least $tile_sdc]
-
-# Only the flops count, because the tile's own mean arrival leaves out macros (the SRAMs) and clock gates.
-set means {}
-foreach pin [all_registers -clock_pins -edge_triggered -rise_clock [get_clocks clk]] {
-  set tile [lindex [split [get_full_name $pin] /] 0]
-  if {![dict exists $tiles $tile]} continue
-  if {[get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] is_memory]} continue
-  if {[lmap clock [get_property $pin clocks] {get_name $clock}] ne "clk"} continue
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {![string is double -strict $early] || ![string is double -strict $late]} {
-    stop "no clock arrival at [get_full_name $pin] ($early, $late)"
+if {![regexp {^tile (\S+) corner (\S+)$} [lindex $lines 0] -> name tile_corner]} { stop "$file: no title line" }
+if {$name ni $blocks || $tile_corner ne $corner} { stop "$file holds $name at $tile_corner, not $blocks at $corner" }
+set clock_loads {}
+set bus_loads {}
+set number 1
+foreach line [lrange $lines 1 end] {
+  incr number
+  set time {(-?[0-9]+\.[0-9]+)}
+  if {![regexp "^(\\S+) (\\S+) (\\S+) $time $time $time $time\$" $line -> port load pin late_rise late_fall early_rise early_fall]} {
+    stop "$file, line $number: unparsed ($line)"
   }
-  dict lappend means $tile [expr {($early + $late) / 2}]
+  set times [dict create pin $pin late_rise $late_rise late_fall $late_fall early_rise $early_rise early_fall $early_fall]
+  if {$port eq "clk"} {
+    dict set clock_loads $load $times
+  } else {
+    dict set bus_loads $port $load $times
+  }
 }
-foreach tile [dict keys $tiles] {
-  if {![dict exists $means $tile]} { stop "clk reaches no flop of $tile" }
-  set times [dict get $means $tile]
-  dict set means $tile [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  say [format "%s mean clock arrival %.1f ps over %d flop clock pins" $tile [dict get $means $tile] [llength $times]]
+if {![dict size $clock_loads]} { stop "$file has no cell behind clk" }
+if {![dict size $bus_loads]} { stop "$file has no lane bus input" }
+say "arrivals of $name alone: [dict size $bus_loads] lane bus inputs and [dict size $clock_loads] first cells behind clk, from $file"
+
+proc flat_time {pin property} {
+  set time [get_property $pin $property]
+  if {![string is double -strict $time] || abs($time) == Inf} { stop "no $property at [get_full_name $pin] in the flat top" }
+  return $time
 }
 
-proc arrival {pins side} {
-  set found ""
+proc inside_loads {pin} {
+  set net [get_nets -quiet [get_full_name $pin]]
+  if {![llength $net]} { return {} }
+  lsort [lmap load [get_pins -of_objects $net -filter "direction == input"] {get_full_name $load}]
+}
+
+# Flat timing credits the clock path that launch and capture share, which the tile's input delay never
+# gets. The credit never lowers a margin, so it is read from the pin's worst flat path only where the
+# margin without it could still be the tile's worst or a miss. A launch inside the same tile shares
+# more than other capture registers would, so the credit is held to the shared path through the tile's
+# first clock cells.
+proc credited {check point edge arrival margin shared} {
+  set delay [dict get {setup max hold min} $check]
+  with_output_to_variable text [list report_checks -path_delay $delay -${edge}_through $point \
+    -format full -fields {input_pins} -digits 4]
+  set name [get_full_name $point]
+  if {[string match "*No paths found*" $text]} { stop "no $delay path through $name ($edge)" }
+  set on_path ""
+  foreach line [split $text \n] {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 3] eq $name && [lindex $words 2] in {^ v}} { set on_path [lindex $words 1] }
+  }
+  if {![string is double -strict $on_path]} { stop "no arrival at $name on its worst $delay path" }
+  if {![regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> credit]} {
+    stop "no reconvergence line on the worst $delay path through $name"
+  }
+  set credit [expr {max(0.0, min($check eq "setup" ? $credit : -$credit, $shared))}]
+  set shift [expr {$check eq "setup" ? $arrival - $on_path : $on_path - $arrival}]
+  list [expr {$margin + $shift + $credit}] $credit
+}
+
+# The tile's own clock counts from its first cells behind clk, so each tile's frame is shifted by the
+# least early (setup) or the most late (hold) difference between the flat top and the tile alone there.
+set judged {}
+foreach tile [dict keys $tiles] {
+  set clock_pins [inside_loads [get_pins $tile/clk]]
+  if {$clock_pins ne [lsort [lmap pin [dict keys $clock_loads] {string cat $tile/ $pin}]]} {
+    stop "cells behind $tile/clk differ from the tile alone ($clock_pins)"
+  }
+  set early_shift ""
+  set late_shift ""
+  set shared ""
+  dict for {load times} $clock_loads {
+    set flat [get_pins $tile/[dict get $times pin]]
+    set flat_early [flat_time $flat arrival_min_rise]
+    set flat_late [flat_time $flat arrival_max_rise]
+    set early [expr {$flat_early - [dict get $times early_rise]}]
+    set late [expr {$flat_late - [dict get $times late_rise]}]
+    if {$early_shift eq "" || $early < $early_shift} { set early_shift $early }
+    if {$late_shift eq "" || $late > $late_shift} { set late_shift $late }
+    if {$shared eq "" || $flat_late - $flat_early < $shared} { set shared [expr {$flat_late - $flat_early}] }
+  }
+  say [format "%s clock shift from the tile alone: early %.1f ps, late %.1f ps, spread past its first clock cells %.1f ps" \
+    $tile $early_shift $late_shift $shared]
+
+  set entries {setup {} hold {}}
+  set pins [get_pins [list $tile/bus_in_data\[*\] $tile/bus_in_flags\[*\]]]
+  if {[llength $pins] != [dict size $bus_loads]} {
+    stop "$tile has [llength $pins] lane bus inputs and the tile alone [dict size $bus_loads]"
+  }
   foreach pin $pins {
-    foreach edge {rise fall} {
-      set time [get_property $pin arrival_${side}_$edge]
-      if {![string is double -strict $time]} continue
-      if {$found eq "" || ($side eq "max" ? $time > [lindex $found 0] : $time < [lindex $found 0])} {
-        set found [list $time $pin $edge]
+    set port [lindex [split [get_full_name $pin] /] end]
+    if {![dict exists $bus_loads $port]} { stop "$port of $tile is missing from $file" }
+    set loads [dict get $bus_loads $port]
+    if {[inside_loads $pin] ne [lsort [lmap load [dict keys $loads] {string cat $tile/ $load}]]} {
+      stop "cells behind [get_full_name $pin] differ from the tile alone"
+    }
+    # margins in the tile's frame, without the credit
+    dict for {load times} $loads {
+      set flat [get_pins $tile/[dict get $times pin]]
+      foreach edge {rise fall} {
+        set late [flat_time $flat arrival_max_$edge]
+        set early [flat_time $flat arrival_min_$edge]
+        dict lappend entries setup [list [expr {$early_shift - ($late - [dict get $times late_$edge])}] $pin $flat $edge $late]
+        dict lappend entries hold [list [expr {$early - [dict get $times early_$edge] - $late_shift}] $pin $flat $edge $early]
       }
     }
   }
-  if {$found eq ""} { stop "no $side arrival at [join [lmap pin $pins {get_full_name $pin}] {, }]" }
-  return $found
-}
 
-proc net_driver {net} {
-  set pin [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$pin eq "" || ![get_property $pin is_hierarchical]} { return $pin }
-  return [net_driver [get_nets -quiet [get_full_name $pin]]]
-}
-
-# The tile pin lies on a wire that the timer does not split, so the latest arrival is taken at the
-# tile's own cells on the pin and the earliest at the cell that drives the net, both on the safe side.
-set judged {}
-foreach tile [dict keys $tiles] {
-  set mean [dict get $means $tile]
-  set latest ""
-  set earliest ""
-  set outside {latest 0 earliest 0}
-  set pins [get_pins [list $tile/bus_in_data\[*\] $tile/bus_in_flags\[*\]]]
-  foreach pin $pins {
-    set inside [get_nets -quiet [get_full_name $pin]]
-    set loads [expr {[llength $inside] ? [get_pins -of_objects $inside -filter "direction == input"] : ""}]
-    if {![llength $loads]} { stop "no cell of $tile on [get_full_name $pin]" }
-    set driver [net_driver [get_nets -of_objects $pin]]
-    if {$driver eq ""} { stop "no driver of [get_full_name $pin]" }
-    set late [arrival $loads max]
-    set early [arrival [list $driver] min]
-    if {[lindex $late 0] - $mean > $most} { dict incr outside latest }
-    if {[lindex $early 0] - $mean < $least} { dict incr outside earliest }
-    if {$latest eq "" || [lindex $late 0] > [lindex $latest 0]} { set latest [linsert $late 1 $pin] }
-    if {$earliest eq "" || [lindex $early 0] < [lindex $earliest 0]} { set earliest [linsert $early 1 $pin] }
-  }
-  if {$latest eq ""} { stop "$tile has no lane bus input" }
-
-  foreach {bound found budget} [list latest $latest $most earliest $earliest $least] {
-    lassign $found time pin cell edge
-    set offset [expr {$time - $mean}]
-    set margin [expr {$bound eq "latest" ? $budget - $offset : $offset - $budget}]
-    say [format "%s %s %.1f ps after the mean, budget %.1f ps, margin %.1f ps at %s (%s %s), %d of %d pins outside" \
-      $tile $bound $offset $budget $margin [get_full_name $pin] [get_full_name $cell] $edge \
-      [dict get $outside $bound] [llength $pins]]
-    if {![dict exists $judged $bound] || $margin < [lindex [dict get $judged $bound] 0]} {
-      dict set judged $bound [list $margin $pin $cell $edge]
+  foreach check {setup hold} {
+    set worst ""
+    set misses {}
+    set read 0
+    foreach entry [lsort -real -index 0 [dict get $entries $check]] {
+      lassign $entry margin pin load edge arrival
+      if {$margin >= 0 && $worst ne "" && $margin >= [lindex $worst 0]} break
+      lassign [credited $check $load $edge $arrival $margin $shared] with credit
+      incr read
+      if {$with < 0} { dict set misses [get_full_name $pin] 1 }
+      if {$worst eq "" || $with < [lindex $worst 0]} { set worst [list $with $pin $load $edge $margin $credit] }
+    }
+    lassign $worst margin pin load edge bare credit
+    say [format "%s %s margin %.1f ps at %s (%s %s), reconvergence credit %.1f ps (%.1f ps without), %d of %d pins outside, %d paths read" \
+      $tile $check $margin [get_full_name $pin] [get_full_name $load] $edge $credit $bare [dict size $misses] [llength $pins] $read]
+    if {![dict exists $judged $check] || $margin < [lindex [dict get $judged $check] 0]} {
+      dict set judged $check $worst
     }
   }
 }
 
-# paths of the two worst pins
+# flat paths through the two worst pins
 set report [file join $::env(OUT) lane_bus_budget_${corner}.rpt]
-set delay {latest max earliest min}
 file delete $report
-foreach bound {latest earliest} {
-  lassign [dict get $judged $bound] margin pin cell edge
-  set through [list -through $pin -${edge}_through $cell]
-  if {$bound eq "earliest"} { set through [list -${edge}_through $cell -through $pin] }
-  report_checks -path_delay [dict get $delay $bound] {*}$through -format full_clock_expanded -fields {input_pins} -digits 1 >> $report
+foreach {check delay} {setup max hold min} {
+  lassign [dict get $judged $check] margin pin load edge
+  report_checks -path_delay $delay -${edge}_through $load -format full_clock_expanded -fields {input_pins} -digits 1 >> $report
 }
 say "paths in $report"
 
 set summary {}
 set failed 0
-foreach bound {latest earliest} {
-  lassign [dict get $judged $bound] margin pin
-  lappend summary [format "%s margin %.1f ps at %s" $bound $margin [get_full_name $pin]]
+foreach check {setup hold} {
+  lassign [dict get $judged $check] margin pin
+  lappend summary [format "%s margin %.1f ps at %s" $check $margin [get_full_name $pin]]
   if {$margin < 0} { set failed 1 }
 }
 set summary "[join $summary {, }] ($level $mode $corner)"
