@@ -68,6 +68,14 @@ foreach port [concat [get_ports clk] $ports] {
   if {![llength $net]} { stop "no net named as the port [get_full_name $port]" }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   if {![llength $loads]} { stop "no cell on [get_full_name $port]" }
+  if {$port in $ports} {
+    foreach delay {max min} {
+      set ends [find_timing_paths -from $port -path_delay $delay]
+      if {![llength $ends]} { stop "no $delay path from [get_full_name $port] in $tile alone" }
+      set clock [get_property [lindex $ends 0] startpoint_clock]
+      if {$clock eq "" || [get_name $clock] ne "clk"} { stop "[get_full_name $port] is not timed from clk in $tile alone" }
+    }
+  }
   foreach pin $loads {
     set frame [frame_pin $pin]
     lappend lines [join [concat [list [get_full_name $port] [get_full_name $pin] [get_full_name $frame]] [arrivals $frame]]]
