@@ -587,26 +587,63 @@ The receiving tile takes the largest share of the flags because it holds the AND
 That share is kept with slack to spare for the second revision.
 A script reports the worst slack of the advance loop in flat timing, and that figure, for both revisions, is handed over with the design.
 
-The constraints of the receiving tile give the driving tile's and the top's shares of the lane bus, 70% of the period, as one input delay of 0.70 x 941.176 = 658.8 ps after the mean clock arrival of the tile's flops, and a hold bound of 0 ps.
-The tile's own timing holds only while the flat top delivers every bit inside that window.
-``make check-lane-bus LEVEL=perak_txc`` checks this in the flat top with sign-off's parasitics and 5% OCV, in ``func`` at both corners, and reads the fraction from the tile constraints.
-For each tile instance the mean is taken over the clock pins of its 3,053 flops, each at the midpoint of its early and late arrival, and the SRAM and clock-gate pins are left out, as in the tile constraints.
-The timer does not split the wire on which a tile pin lies, so the latest arrival is taken at the input buffer in the tile and the earliest at the cell that drives the net, and both err toward a smaller margin.
+The constraints of the receiving tile give the driving tile's and the top's shares of the lane bus, 70% of the period, as one input delay of 0.70 x 941.176 = 658.8 ps and a hold bound of 0 ps.
+Both count from the register that the port budgets pick near the mean clock arrival of the tile's flops, at its late clock arrival for setup and its early one for hold, and the driving cell of the constraints (``BUFx2``) adds its delay at the pin.
+The tile's capture clock is derated as well, and the tile's own timing holds only while the flat top delivers every bit inside this frame.
+
+``make check-lane-bus LEVEL=perak_txc`` checks this in ``func`` at both corners, with sign-off's parasitics and 5% OCV.
+At each corner one session times the tile alone as its sign-off does, with its netlist, parasitics and constraints, and a second session times the flat top.
+Both take arrivals at the same cell pins of every tile, which are the output of the first cell behind each lane bus pin and behind ``clk``.
+For a path through such an output x to a capture register R, whose clock passes the output y of the first cell behind ``clk``, the two setup checks are
+
+.. code-block:: text
+
+   flat top     A_late(x) + d  <=  T + A_early(y) + c - s - u + P
+   tile alone   B_late(x) + d  <=  T + B_early(y) + c - s - u
+
+where A is an arrival in the flat top, B one in the tile alone, d the delay from x to R and c the early clock delay from y to R.
+Both d and c pass the same cells with the same parasitics and derates in both timings, and the setup time s and the uncertainty u (28 ps) are the same.
+P is the clock reconvergence credit that flat timing gives to the clock path shared by launch and capture, and which the tile's input delay never gets.
+A path that meets the tile's own timing therefore meets flat timing when A_late(x) - A_early(y) - P <= B_late(x) - B_early(y), and the setup margin is the right side less the left.
+Hold is checked in the same way with the early data arrivals, the late clock arrivals and the credit on the other side, A_early(x) - A_late(y) + P >= B_early(x) - B_late(y).
 Every tile must keep both margins at both corners.
-The release build of 1.1 gives these worst figures over the eight tiles, counted from each tile's own mean, and its second revision (``REVISION=eco``) gives the same margins.
 
-======  ===========  ========  ===================  =========  ==============================
-Corner  Bound        Budget    Worst arrival        Margin     Pin
-======  ===========  ========  ===================  =========  ==============================
-slow    latest       658.8 ps  672.6 ps             -13.8 ps   ``u_tile_5/bus_in_data[378]``
-slow    earliest     0 ps      48.7 ps              +48.7 ps   ``u_tile_3/bus_in_data[613]``
-fast    latest       658.8 ps  406.3 ps             +252.5 ps  ``u_tile_5/bus_in_data[348]``
-fast    earliest     0 ps      17.5 ps              +17.5 ps   ``u_tile_3/bus_in_data[613]``
-======  ===========  ========  ===================  =========  ==============================
+The first cell is a buffer on every lane bus pin and on ``clk``.
+Its output is taken because the slew at its input comes from the driving cell of the constraints in the tile alone and from the spine wire in the flat top.
+At ``u_tile_5/bus_in_data[378]`` the input buffer is 10.0 ps slower in the flat top (34.1 ps against 24.1 ps, slow corner).
+P is read from the worst flat path through x.
+A launch inside the same tile shares more of the clock tree with some capture registers than with others, so P is held to the spread between late and early arrival at y.
+The check stops when a lane bus input has no path from ``clk`` in the tile alone, when the two netlists put different cells behind a pin, or when an arrival or a flat path is missing.
+The tile alone is timed in the same timer as sign-off, and it gives the tile's sign-off figures exactly (setup +6.187 ps at the slow corner, hold +16.740 ps at the fast corner).
 
-At the slow corner ``u_tile_5`` misses the budget on 3 of its 864 lane bus pins, at worst on ``bus_in_data[378]``, which ``u_tile_3`` drives across the spine, and ``u_tile_2`` keeps 2.1 ps.
-That path still meets setup in flat timing by 50.2 ps, because the receiving tile uses less than its share.
-Note that the tile's own timing counts the input delay from the late clock arrival of its reference register and adds the delay of its driving cell, so its own runs are harder than this budget by about half the spread between early and late clock arrival.
+The release build of 1.1 gives these margins, each the worst over a tile's 864 lane bus pins and both edges (``make check-lane-bus LEVEL=perak_txc``).
+
+========  ============  ===========  ============  ===========
+Tile      Setup, slow   Hold, slow   Setup, fast   Hold, fast
+========  ============  ===========  ============  ===========
+u_tile_0  +23.7 ps      +103.8 ps    +269.5 ps     +57.8 ps
+u_tile_1  +91.9 ps      +105.0 ps    +319.3 ps     +62.1 ps
+u_tile_2  +20.8 ps      +113.1 ps    +280.9 ps     +64.8 ps
+u_tile_3  +109.5 ps     +114.3 ps    +363.0 ps     +62.6 ps
+u_tile_4  +62.7 ps      +118.7 ps    +308.5 ps     +74.0 ps
+u_tile_5  +6.1 ps       +135.6 ps    +255.2 ps     +77.7 ps
+u_tile_6  +110.9 ps     +109.8 ps    +339.1 ps     +76.3 ps
+u_tile_7  +29.9 ps      +182.6 ps    +279.4 ps     +101.7 ps
+========  ============  ===========  ============  ===========
+
+======  =====  =========  ========  ==============  ==============================
+Corner  Check  Margin     Credit P  Margin without  Pin
+======  =====  =========  ========  ==============  ==============================
+slow    setup  +6.1 ps    22.1 ps   -16.1 ps        ``u_tile_5/bus_in_data[378]``
+slow    hold   +103.8 ps  39.7 ps   +64.1 ps        ``u_tile_0/bus_in_data[13]``
+fast    setup  +255.2 ps  12.7 ps   +242.5 ps       ``u_tile_5/bus_in_data[348]``
+fast    hold   +57.8 ps   20.7 ps   +37.0 ps        ``u_tile_0/bus_in_data[13]``
+======  =====  =========  ========  ==============  ==============================
+
+The second revision (``REVISION=eco``) gives the same figures within 0.7 ps.
+The worst pin, ``u_tile_5/bus_in_data[378]``, is driven by ``u_tile_3`` across the spine.
+Its flat path to ``u_lane_select.sel_data[28]`` meets setup by 50.2 ps, and the same path in the tile alone, timed with the check's inputs, by 45.1 ps.
+The two are 1.0 ps less apart than the margin, because the slews past the first buffer and at the capture clock still differ slightly.
 
 The top is laid out and signed off against the tile's timing model, which is written from the tile's routed layout with its extracted wires (design review R31), so its arcs give what the tile's own timing gives (291.4 ps from ``clk`` to ``adv_ready_out[0]`` at no load, slow corner).
 The top's layout flow reads a file of its own constraints (``constraints/perak_txc.layout.sdc``), which holds none at present.
