@@ -611,3 +611,27 @@ views-top-eco: finish-top-eco $(TOP_ECO_VIEWS).inputs.sha1
 handoff-eco: views-tile-eco views-top-eco synth-tile-eco synth-top-eco
 
 .PHONY: synth-tile-eco synth-top-eco finish-tile-eco views-tile-eco finish-top-eco views-top-eco handoff-eco
+
+# worst endpoints of each level and corner by the router's extraction, the closing check's and sign-off's,
+# for the run records (runs/endpoint_table.py); needs the level's sign-off run in SIGNOFF_DIR
+ENDPOINT_DIR := $(BUILD)/endpoints
+endpoint_slacks = $(1) run RUN_SCRIPT=$(CURDIR)/runs/endpoint_slacks.tcl CORNERS=$(3) SLACK_EXTRACTION=$(4) \
+  SLACK_TABLE=$(abspath $(ENDPOINT_DIR))/$(2)_$(4)_$(3).tsv RUN_LOG_NAME_STEM=6_endpoints_$(4)_$(3) > /dev/null
+
+endpoint-tables:
+	mkdir -p $(ENDPOINT_DIR)
+	for corner in slow fast; do \
+	  for extraction in router closing; do \
+	    $(call endpoint_slacks,$(ORFS_TILE),txc_tile,$$corner,$$extraction) || exit 1; \
+	    $(call endpoint_slacks,$(ORFS_TOP),perak_txc,$$corner,$$extraction) || exit 1; \
+	  done; \
+	done
+	for level in txc_tile perak_txc; do \
+	  for corner in slow fast; do \
+	    python3 runs/endpoint_table.py $$corner $(SIGNOFF_DIR)/$$level/timing/func/$$([ $$corner = slow ] && echo SS || echo FF)/sta.tsv \
+	      "Router=$(ENDPOINT_DIR)/$${level}_router_$$corner.tsv" "Closing=$(ENDPOINT_DIR)/$${level}_closing_$$corner.tsv" \
+	      > $(ENDPOINT_DIR)/$${level}_$$corner.rst || exit 1; \
+	  done; \
+	done
+
+.PHONY: endpoint-tables
