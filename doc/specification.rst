@@ -707,6 +707,10 @@ tile runs               ``drift``, ``flat``, ``phases`` and ``standard`` (the st
 
 Every run judges ``dec_lane_data{f}``, ``dec_lane_sync{f}``, ``dec_lane_offset{f}`` and ``map_data`` in every cycle, valid or not, including the cycles in which other decoder checks are suspended.
 
+The RTL runs of ``make sim``, ``sim-tile`` and ``test-review`` also carry assertions bound into ``txc_lane_lock`` and ``txc_read_ctrl`` (``tb/txc_index_checks.sv``).
+They check at every edge after a reset that ``match[compare_shift]`` and ``marker_period[period_bit]`` index within range, since a read past either vector's end gives x.
+Sign-off's runs do not carry them, because its bench may not reach inside the design.
+
 
 Parameters
 ----------

@@ -10,7 +10,7 @@ rtl=(rtl/txc_pkg.sv $(ls rtl/*.sv rtl/sram/*.sv | grep -v '^rtl/txc_pkg.sv$' | s
 
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   --top-module txc_review_tb --Mdir "$out/obj" -o review \
-  "${cells[@]}" "${rtl[@]}" model/txc_model_pkg.sv tb/txc_bench_pkg.sv tests/txc_review_tb.sv > "$out/build.log" 2>&1 \
+  "${cells[@]}" "${rtl[@]}" model/txc_model_pkg.sv tb/txc_bench_pkg.sv tb/txc_index_checks.sv tests/txc_review_tb.sv > "$out/build.log" 2>&1 \
   || { tail -n 20 "$out/build.log"; exit 1; }
 
 status=0

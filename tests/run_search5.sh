@@ -10,7 +10,7 @@ rtl=(rtl/txc_pkg.sv $(ls rtl/*.sv rtl/sram/*.sv | grep -v '^rtl/txc_pkg.sv$' | s
 
 verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -GSEARCH_OFFSETS=5 --top-module txc_search_tb --Mdir "$out/obj" -o search \
-  "${cells[@]}" "${rtl[@]}" model/txc_model_pkg.sv tb/txc_bench_pkg.sv tests/txc_search_tb.sv > "$out/build.log" 2>&1
+  "${cells[@]}" "${rtl[@]}" model/txc_model_pkg.sv tb/txc_bench_pkg.sv tb/txc_index_checks.sv tests/txc_search_tb.sv > "$out/build.log" 2>&1
 
 # drifting and steady periods
 status=0
