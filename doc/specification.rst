@@ -691,7 +691,8 @@ Run                     What it shows
 ``test=conflict``       duplicate lane numbers, and a REALIGN while the read control waits, which starts
                         nothing
 ``test=lock_loss``      a lane losing lock after the start, and the realign that follows
-``test=realign``        REALIGN commands around a marker group, 270 failed alignments with
+``test=realign``        one failed alignment for each marker group after the lock while the skew exceeds
+                        the window, REALIGN commands around a marker group, 270 failed alignments with
                         DESKEW_FAIL_COUNT read as it passes 255, and lanes that meet their next marker
                         within one attempt and must keep their first capture (one lane held 60 words,
                         a window of 120 words at a period of 40.8 words, the gap made by stopping the
