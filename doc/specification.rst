@@ -702,7 +702,8 @@ tile runs               ``drift``, ``flat``, ``phases`` and ``standard`` (the st
                         revision ``drift`` and ``flat`` check that the flags stay low from the overrun's
                         write cycle to the registered realign, with and without writes after it
 ``make test-review``    a deskew attempt armed between the lanes' markers (after the late lock of the early
-                        lanes, and after a REALIGN), and ``reg_clk`` against an independent clock unit
+                        lanes, and after a REALIGN), ``reg_clk`` against an independent clock unit, and
+                        ALIGN_COUNT, DESKEW_FAIL_COUNT and DISAGREE_COUNT saturating from forced counts
 ``make test-search5``   the tile at five search offsets, every start phase, two periods
 ======================  =====================================================================================
 

@@ -17,6 +17,7 @@ module txc_review_tb;
 
   localparam int ARMED = 2;
   localparam int ALIGNED = 3;
+  localparam int MARKER_DISAGREE = 2;
   localparam int DESKEW_FAIL = 4;
 
   // register port budget in ns
@@ -299,6 +300,9 @@ module txc_review_tb;
   bit sync_pending [2] = '{0, 0};
   int sync_words = 0;
 
+  // While the lanes predict their markers at two periods, each flow's sync follows its own lane 0 alone.
+  bit flags_apart = 0;
+
   // every lane of the flow holds CM0 to CM2 at the sync offset, across the sync word and the next one
   function automatic void check_sync(int flow, bit [WORD_BITS*FLOW_LANES-1:0] data);
     bit [2*WORD_BITS-1:0] pair;
@@ -332,14 +336,14 @@ module txc_review_tb;
     if (judging) begin
       decoders[0].take(dec_lane_valid0, dec_lane_data0, dec_lane_sync0, dec_lane_offset0);
       decoders[1].take(dec_lane_valid1, dec_lane_data1, dec_lane_sync1, dec_lane_offset1);
-      if (dec_lane_valid0 != dec_lane_valid1 || dec_lane_sync0 != dec_lane_sync1 || dec_lane_offset0 != dec_lane_offset1)
+      if (dec_lane_valid0 != dec_lane_valid1 || (!flags_apart && (dec_lane_sync0 != dec_lane_sync1 || dec_lane_offset0 != dec_lane_offset1)))
         report_error("the two flows' decoder sidebands disagree");
       if (dec_lane_valid0) begin
         if (sync_pending[0])
           check_sync(0, dec_lane_data0);
         if (sync_pending[1])
           check_sync(1, dec_lane_data1);
-        sync_pending = '{dec_lane_sync0, dec_lane_sync1};
+        sync_pending = flags_apart ? '{0, 0} : '{dec_lane_sync0, dec_lane_sync1};
         sync_word = '{dec_lane_data0, dec_lane_data1};
         sync_offset = '{dec_lane_offset0, dec_lane_offset1};
         if (first_valid < 0)
@@ -680,15 +684,17 @@ module txc_review_tb;
 
   // counter saturation
   // 65,535 alignments take more than 30 million cycles at this period, so the bench forces the count of
-  // ALIGN_COUNT, and later of DESKEW_FAIL_COUNT, to a few events below 0xFFFF by writing the counter
-  // register through the hierarchy (dut.u_regs.tally). The write is made at a falling edge with no event of
-  // that counter on its way, and it sets the count only, whose low-byte carry and full flags are 0 at such a
-  // value, as after counting up to it. The events that follow must take each count to 0xFFFF and leave it
-  // there, and CLEAR_COUNTERS must clear it.
+  // ALIGN_COUNT, and later of DESKEW_FAIL_COUNT and DISAGREE_COUNT, to a few events below 0xFFFF by writing
+  // the counter register through the hierarchy (dut.u_regs.tally). The write is made at a falling edge with
+  // no event of that counter on its way, and it sets the count only, whose low-byte carry and full flags are
+  // 0 at such a value, as after counting up to it. The events that follow must take each count to 0xFFFF and
+  // leave it there, and CLEAR_COUNTERS must clear it.
+  localparam int TALLY_DISAGREE = 0;
   localparam int TALLY_ALIGN = 1;
   localparam int TALLY_DESKEW_FAIL = 2;
   localparam bit [15:0] ALIGN_PRESET = 16'hFFFD;
   localparam bit [15:0] FAIL_PRESET = 16'hFFFA;
+  localparam bit [15:0] DISAGREE_PRESET = 16'hFFFE;
   localparam int FAIL_WINDOW = 16;
 
   task automatic preset_count(int tally, bit [15:0] value);
@@ -773,7 +779,96 @@ module txc_review_tb;
     expect_reg(ALIGN_COUNT, 0, "ALIGN_COUNT cleared from saturation");
     expect_reg(DESKEW_FAIL_COUNT, 0, "DESKEW_FAIL_COUNT cleared from saturation");
     wait_period_sent(decoders[0].epoch_period[decoders[0].epoch] + 2);
+    saturate_disagreements();
     drain();
+  endtask
+
+  // lanes that have sent the marker of this period
+  function automatic int lanes_past(int wanted);
+    int count;
+    count = 0;
+    for (int p = 0; p < LANES; p++)
+      count += source.position(p) >= longint'(wanted) * period_bits + MARKER_BITS;
+    return count;
+  endfunction
+
+  // disagreements past 0xFFFF
+  // A period written while one group's markers arrive makes the lanes that had passed their marker predict
+  // the next one a period of the old length later, and the others a period of the new length later, so the
+  // read words show the two groups' flags apart at every group until a lane loses lock. The first group
+  // takes the count to 0xFFFF, and a later one, seen in EVENTS after the count read 0xFFFF, must leave it
+  // there. The period is then written back, and the lanes lock and align again.
+  task automatic saturate_disagreements();
+    int current;
+    int epoch;
+    bit [31:0] value;
+    bit [31:0] last;
+    longint deadline;
+    epoch = decoders[0].epoch;
+    preset_count(TALLY_DISAGREE, DISAGREE_PRESET);
+    expect_reg(DISAGREE_COUNT, DISAGREE_PRESET, "DISAGREE_COUNT as written");
+    reg_write(EVENTS, 32'h1 << MARKER_DISAGREE);
+
+    current = 0;
+    for (int p = 0; p < LANES; p++)
+      if (int'(source.position(p) / period_bits) >= current)
+        current = int'(source.position(p) / period_bits) + 1;
+    while (lanes_past(current) < LANES / 2)
+      next_cycle();
+    decoders[0].lenient = 1;
+    decoders[1].lenient = 1;
+    decoders[0].restart_allowed = 1;
+    decoders[1].restart_allowed = 1;
+    mapper.ignoring = 1;
+    flags_apart = 1;
+    reg_write(MARKER_PERIOD, period_bits + SHARE_BITS);
+    if (lanes_past(current) == LANES)
+      report_error("the new period arrived after every lane's marker");
+
+    last = DISAGREE_PRESET;
+    deadline = cycle + 3 * period_words;
+    while (last != 16'hFFFF && cycle < deadline) begin
+      reg_read(DISAGREE_COUNT, value);
+      if (value < last)
+        report_error($sformatf("DISAGREE_COUNT reads 0x%04h after 0x%04h", value, last));
+      last = value;
+    end
+    if (last != 16'hFFFF)
+      report_error($sformatf("DISAGREE_COUNT reads 0x%04h, not saturated, with the lanes' flags apart", last));
+    else
+      $display("DISAGREE_COUNT read 0x%04h at cycle %0d", last, cycle);
+
+    // a further disagreement
+    reg_write(EVENTS, 32'h1 << MARKER_DISAGREE);
+    deadline = cycle + 2 * period_words;
+    value = 0;
+    while (!value[MARKER_DISAGREE] && cycle < deadline)
+      reg_read(EVENTS, value);
+    if (!value[MARKER_DISAGREE])
+      report_error("no disagreement after DISAGREE_COUNT saturated");
+    else
+      $display("MARKER_DISAGREE set again at cycle %0d", cycle);
+    expect_reg(DISAGREE_COUNT, 16'hFFFF, "DISAGREE_COUNT after a further disagreement");
+
+    // cleared once a lane has lost lock and the words have stopped
+    deadline = cycle + 8 * period_words;
+    value = 32'h1 << ALIGNED;
+    while (value[ALIGNED] && cycle < deadline)
+      reg_read(STATUS, value);
+    if (value[ALIGNED])
+      report_error("still aligned with the lanes' flags apart");
+    reg_write(CMD, 32'h2);
+    expect_reg(DISAGREE_COUNT, 0, "DISAGREE_COUNT cleared from saturation");
+
+    reg_write(MARKER_PERIOD, period_bits);
+    wait_count(ALIGN_COUNT, 1, "alignment with the period written back");
+    wait_cycles(50);
+    decoders[0].lenient = 0;
+    decoders[1].lenient = 0;
+    flags_apart = 0;
+    wait_epoch(epoch + 1, "alignment with the period written back");
+    wait_period_sent(decoders[0].epoch_period[decoders[0].epoch] + 1);
+    expect_reg(DISAGREE_COUNT, 0, "DISAGREE_COUNT once aligned again");
   endtask
 
   // run setup
