@@ -698,7 +698,8 @@ Run                     What it shows
                         a window of 120 words at a period of 40.8 words, the gap made by stopping the
                         gearbox)
 ``test=phases``         every lane at every bit offset of its first marker, and single flipped marker bits
-tile runs               ``drift``, ``flat``, ``phases`` and ``standard`` (the standard period); in the second
+tile runs               ``drift``, ``flat``, ``phases`` and ``standard`` (the standard period); ``flat`` also
+                        sets ``test_mode`` with the buffers stopped and with them running; in the second
                         revision ``drift`` and ``flat`` check that the flags stay low from the overrun's
                         write cycle to the registered realign, with and without writes after it
 ``make test-review``    a deskew attempt armed between the lanes' markers (after the late lock of the early
