@@ -622,8 +622,8 @@ endpoint-tables:
 	mkdir -p $(ENDPOINT_DIR)
 	for corner in slow fast; do \
 	  for extraction in router closing; do \
-	    $(call endpoint_slacks,$(ORFS_TILE),txc_tile,$$corner,$$extraction) || exit 1; \
-	    $(call endpoint_slacks,$(ORFS_TOP),perak_txc,$$corner,$$extraction) || exit 1; \
+	    $(call endpoint_slacks,$(ORFS_TILE),txc_tile,$${corner},$${extraction}) || exit 1; \
+	    $(call endpoint_slacks,$(ORFS_TOP),perak_txc,$${corner},$${extraction}) || exit 1; \
 	  done; \
 	done
 	for level in txc_tile perak_txc; do \
