@@ -291,16 +291,20 @@ proc eco_route {top_layer} {
   }
   puts "second revision: [llength $jobs] nets wired with $added_count new wire elements up to $top_layer"
 
-  # whole layout against the rules, and the wiring joint by joint
+  # whole layout against the rules, and the edit's nets point by point
   set report $::env(REPORTS_DIR)/5_route_drc.rpt
-  detailed_route -check_only -output_drc $report
+  drt::check_drc -output_file $report
   if {[file size $report]} {
     error "the edit's wiring breaks the rules, see $report"
   }
-  set faults [check_wiring -verbose]
-  if {$faults} {
-    error "the edit's wiring has $faults faults"
+  set faults {}
+  foreach net $::eco_touched {
+    lappend faults {*}[eco_wire_faults $net]
   }
+  if {[llength $faults]} {
+    error "the edit's wiring has [llength $faults] faults:\n[join $faults \n]"
+  }
+  puts "second revision: wiring of [llength $::eco_touched] nets checked, no fault"
 }
 
 proc eco_disconnect {iterm} {

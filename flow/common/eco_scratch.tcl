@@ -82,7 +82,7 @@ puts "$held nets held, [llength $jobs] routed, $stand_ins of them through stand-
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
 global_route
-detailed_route -no_timing -output_drc $::env(ECO_SCRATCH)/route_drc.rpt
+detailed_route -output_drc $::env(ECO_SCRATCH)/route_drc.rpt
 
 set file [open $::env(ECO_SCRATCH)/wires.tcl w]
 foreach job $jobs {

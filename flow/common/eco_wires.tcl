@@ -598,3 +598,74 @@ proc eco_nearest_on {point held} {
   }
   return $targets
 }
+
+# Faults of a net's wiring by its points: a pin that no point reaches, wire in more than one piece, and a
+# loose end that reaches no pin.
+proc eco_wire_faults {net} {
+  set elements [eco_wire_elements $net]
+  set edges [eco_wire_edges $elements]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [eco_pin_boxes $iterm]
+  }
+  foreach bterm [$net getBTerms] {
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend pins $boxes
+  }
+  if {![llength $edges]} {
+    return [expr {[llength $pins] > 1 ? [list "[$net getName]: no wire"] : {}}]
+  }
+  foreach edge $edges {
+    lassign $edge - a b
+    foreach node [list $a $b] {
+      if {![info exists root($node)]} {
+        set root($node) $node
+        set degree($node) 0
+      }
+      incr degree($node)
+    }
+    set a [eco_root root $a]
+    set b [eco_root root $b]
+    set root($a) $b
+  }
+  set faults {}
+  set all_pins [concat {*}$pins]
+  foreach node [array names degree] {
+    if {$degree($node) == 1 && ![eco_point_in $node $all_pins]} {
+      lappend faults "[$net getName]: loose end at {$node}"
+    }
+  }
+  set pieces {}
+  foreach node [array names root] {
+    lappend pieces [eco_root root $node]
+  }
+  if {[llength [lsort -unique $pieces]] > 1} {
+    lappend faults "[$net getName]: wire in [llength [lsort -unique $pieces]] pieces"
+  }
+  foreach boxes $pins {
+    set reached 0
+    foreach node [array names root] {
+      if {[eco_point_in $node $boxes]} {
+        set reached 1
+        break
+      }
+    }
+    if {!$reached} {
+      lappend faults "[$net getName]: a pin at {[lindex $boxes 0]} is not reached"
+    }
+  }
+  return $faults
+}
+
+proc eco_root {root_name node} {
+  upvar $root_name root
+  while {$root($node) ne $node} {
+    set node $root($node)
+  }
+  return $node
+}
