@@ -140,19 +140,6 @@ proc eco_element_level {element} {
   return [[$tech findLayer [lindex $element 1]] getRoutingLevel]
 }
 
-proc eco_boxes_touch {boxes others} {
-  foreach box $boxes {
-    lassign $box layer xlo ylo xhi yhi
-    foreach other $others {
-      lassign $other other_layer other_xlo other_ylo other_xhi other_yhi
-      if {$layer eq $other_layer && $xlo <= $other_xhi && $other_xlo <= $xhi && $ylo <= $other_yhi && $other_ylo <= $yhi} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
 proc eco_pin_boxes {iterm} {
   set transform [[$iterm getInst] getTransform]
   set boxes {}
