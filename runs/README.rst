@@ -305,3 +305,27 @@ Each run is made by the make target named in its row, and a figure in parenthese
      - 0
      - 62,725
      - 55%
+
+   * - held
+     - tile
+     - ``handoff-eco`` on a copy of the release 1.1 build (run record "Second revision held above M4")
+     - final, second revision
+     - (5.1)
+     - (0)
+     - (12.9)
+     -
+     - (0)
+     - 3,756
+     - 57%
+
+   * - held
+     - top
+     - ``handoff-eco`` on a copy of the release 1.1 build (run record "Second revision held above M4")
+     - final, second revision
+     - (-4.4)
+     - (-4.4)
+     - (11.0)
+     -
+     - (0)
+     - 62,861
+     - 55%

@@ -1,0 +1,165 @@
+Second revision held above M4
+=============================
+
+The second revision's edit now keeps the wire of every net that it touches and adds only the new connections, on M1 to M4 and V1 to V3.
+Every layer from V4 up is the base layout's at both levels, and sign-off's frozen check holds V4 to V9 and M5 to M9 in both -eco configurations.
+The logic of the edit is unchanged: the same spare cells take the same inputs and drive the same loads.
+
+Cause
+-----
+
+The edit scripts of release 1.1 destroyed the wire of each net that the edit touched and let the router route those nets again.
+The router took them over every layer it had, moved neighbouring wires out of the way, and so changed M1 to M6 and V1 to V5 in the tile and M1 to M7 and V1 to V6 at the top.
+Only the layers that a level never uses could be frozen.
+
+How the edit is routed now
+--------------------------
+
+Where a pin leaves a net, only its stub is cut: the wire from that pin back to the first branch or remaining pin, and never beyond M4 or V3.
+Where the cut stops at a V4 via, the stub leaves an open end, which is where the new wire joins.
+In the tile the nets that fed the two flag flops (``_03817_`` and ``_03821_``) have one each, and every other cut ends at a branch.
+The top's realign request keeps the net and wire that the inverter drove to the read control, and the OR takes the inverter's place as its driver, so only the inverter's stub is cut.
+The top's ``check-eco`` therefore counts 3 other cells rewired (the inverter and the two revision tie cells), where release 1.1 moved the two read-control pins to a new net and counted 4.
+
+The new connections are routed in a second session of the layout tool that reads the edited design as DEF.
+Every other net becomes special wiring there, and so does the kept wire of each touched net, so that the router can neither move nor take apart any of it.
+The new pins of a touched net move to a stand-in net whose only other pin is the kept metal at one point: the open end where there is one, else the point of the kept wire from M2 to M4 nearest the new pins.
+Routing is limited to M2 to M4 in that session, and the new wire is then spliced onto the kept wire at that point.
+The main session checks the whole layout against the rules, checks each touched net point by point (every pin reached, one piece, no loose end), and stops on any violation or fault.
+
+Trials on the way, each on the tile:
+
+============================================================  ==================================================
+Routing of the new connections                                Result
+============================================================  ==================================================
+Touched nets left routed, top routing layer M4                nets with wire above M4 were routed again whole
+Touched nets left routed, their own layers M2 to M4 only      new wire on M5 and M6 for ``_13423_``, and the
+                                                              kept M5 wire of ``_03821_`` shortened
+Touched nets left routed, blockages over M5 and M6            the kept M5 and M6 wire routed again below them,
+                                                              and 10,419 shorts of the held wiring with them
+Kept wire above M4 as special wiring of its own net           no connection for the router, and a spare's pin
+                                                              shut in by its own tie net's via
+Stand-in net with all kept metal from M2 to M4 as its pin     wire drawn over the pin's pieces, and 71 wiring
+                                                              faults once spliced
+Stand-in net with the kept metal at one point as its pin      4 wiring faults where the router stopped inside
+                                                              the kept metal, and none with the joins below
+============================================================  ==================================================
+
+The layout tool's wiring check counts wires that only touch as a fault, so the joint must be a point of both wires.
+Where the router stopped inside the kept metal, a join of a few nanometres within that metal is added, and the loose end beyond it is taken off.
+Letting the router mend those faults over the whole layout was tried as well, and it moved M5 and M6 wires of nets that the edit does not touch.
+
+Run
+---
+
+The run was made on a copy of the release 1.1 build (build h_eco), in which only the second revision's stages ran again::
+
+   make handoff-eco eco-designs NUM_CORES=4
+
+.. code-block:: text
+
+   spare_flags_tie: stubs cut back from 87 to 62 wire elements, 0 open ends left
+   _03821_: stubs cut back from 24 to 18 wire elements, 1 open ends left
+   second revision: 29 nets wired with 563 new wire elements up to M4
+
+   _17894_: stubs cut back from 11 to 7 wire elements, 0 open ends left
+   second revision: 15 nets wired with 232 new wire elements up to M4
+
+The rule check over the whole layout found no violation at either level, and the point-by-point check of the touched nets no fault.
+The same point-by-point check finds no fault in any net of either base layout.
+The build's edit stages ran with the first commit of these scripts; the scripts as committed last, whose changes are the two checks, an option of the scratch route and an unused helper, were run again on the same base layouts in a scratch variant, and their DEF equals the build's at both levels.
+
+Against the base layout the edit adds and removes these wire elements (segments and patches by layer, vias by name):
+
+=========  ============================================  ============================================
+Level      Added                                         Removed with the stubs
+=========  ============================================  ============================================
+tile       M2 76, M3 126, M4 83, VIA12 45, VIA23 82,     M2 27, M3 8, M4 3, VIA12 34, VIA23 9,
+           VIA34 157                                     VIA34 4
+top        M2 34, M3 51, M4 33, VIA12 19, VIA23 39,      M2 8, M3 3, M4 1, VIA12 15, VIA23 3
+           VIA34 58
+=========  ============================================  ============================================
+
+No wire is drawn on M1, but the new V1 vias land on M1 pins, so M1 changes too.
+
+=============  =======================================  =======================================
+Level          Release 1.1 (touched nets routed again)  This edit
+=============  =======================================  =======================================
+``txc_tile``   M1 to M6, V1 to V5 (11 masks)            M1 to M4, V1 to V3 (7 masks)
+``perak_txc``  M1 to M7, V1 to V6 (13 masks)            M1 to M4, V1 to V3 (7 masks)
+=============  =======================================  =======================================
+
+Sign-off
+--------
+
+Each run was made from the clone on build h_eco, into the folder where ``make signoff-eco`` puts it, so that the top's run reads the tile's report::
+
+   signoff run signoff/txc_tile-eco.toml -j 4 --out BUILD/signoff/txc_tile-eco
+   signoff run signoff/perak_txc-eco.toml -j 4 --out BUILD/signoff/perak_txc-eco
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed, 94 s
+   SIGNOFF PASS txc_tile-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  frozen       18 of 18 items passed, 293 s
+   PASS  slack        36 of 36 items passed, 961 s
+   PASS  lvs          7 of 7 items passed, 985 s
+   PASS  routing      6 of 6 items passed, 2549 s
+
+The top's run had passed 26 checks, with antenna and rebuilt not applicable, when this record was written, and its drc and mutants checks were still running; levels, goals and record come after them.
+
+Both frozen checks held ``base_layers`` and each of V4, M5, V5, M6, V6, M7, V7, M8, V8, M9 and V9 with 0 changes, and counted 36 nets rerouted in the tile and 17 at the top.
+Runs with ``--only`` before them (folders ``so_tile_eco_part`` and ``so_top_eco_part``) had passed the same frozen, routing and timing checks; their goals check stopped only because those runs measured no placement figures.
+
+==============================================  ======================  ======================
+Figure                                          Release 1.1             This edit
+==============================================  ======================  ======================
+Tile sign-off setup / hold                      +6.2 / +16.8 ps         +6.2 / +16.7 ps
+Top sign-off setup / hold                       +2.6 / +6.3 ps          +2.6 / +6.3 ps
+Top flat timing, setup / hold                   +29.8 / +10.1 ps        +20.3 / +10.1 ps
+Tile flat timing, setup / hold                  +6.8 / +12.9 ps         +6.8 / +13.9 ps
+Advance loop (flat, slow)                       +48.5 ps                +50.0 ps
+``make check-eco``                              92 gates, no flop       92 gates, no flop
+==============================================  ======================  ======================
+
+The top's sign-off margins are those of the run with ``--only`` (folder ``so_top_eco_part``), whose slack check the full run repeated with the same result.
+The flat figures come from ``make check-flat-timing`` and ``make check-advance-loop`` with ``REVISION=eco`` on the same build, after the top's sign-off had written its parasitics.
+``make check-eco`` counted 11 spares used in each tile and 4 at the top, and no cell added, removed, resized or moved at either level.
+
+Cost in timing
+--------------
+
+The new wire is longer than a route of the whole net would be, because it starts where the kept wire ends.
+The tile's flag path through the edit met setup by +143.0 ps in release 1.1's edit report and meets it by +60.5 ps now (slow corner, the flow's extraction).
+At the top, the kept wire of the tapped overrun status (``load_slew24960``) ends 9.5 um from its AND4, and that branch is new wire on M4.
+The path from ``u_regs.overrun_q[2]`` through the realign request into ``u_read_ctrl.window[8]`` lost 8.6 ps in the edit's report, from +4.2 ps to -4.4 ps, and the top's final report at the slow corner now shows that path at -4.4 ps.
+With sign-off's extraction the same path meets setup by 20.3 ps in the flat timing check (29.8 ps in release 1.1), and sign-off's own timing passes.
+The project's flat timing check, run before sign-off had written the top's parasitics, took the flow's extraction and failed on this path by 4.4 ps.
+
+The project's scan shift and target checks passed for the top's second revision on the same build (``make check-scan-shift check-targets LEVEL=perak_txc REVISION=eco``: 40 chains, SLVT share 0.0%, channels 10.08 um).
+
+Not done
+--------
+
+The new connections have no fallback above M4: where one cannot be routed on M2 to M4, the edit stops on the rule check or the splice, and the configurations' layers would have to change with it.
+A net that loses a pin and gains none keeps any open end that its stub left above M4; no net of this edit is such a net.
+The run was made on release 1.1's base layouts only, not on a rebuilt base.
+The tile's scan shift and target checks were not run for the second revision.
+
+On the layouts of release 1.2
+-----------------------------
+
+The same scripts were run on the base layouts of release 1.2 (scratch build r13c, ``make handoff-eco eco-designs``), which the new closing flow had made.
+The tile's edit wired its 29 nets with 564 new wire elements and passed its rule check and its joint-by-joint check.
+The top's edit wired its 15 nets with 231 new wire elements, and its rule check stopped the stage:
+
+.. code-block:: text
+
+   [INFO DRT-9903] check_drc: 3 violations.
+   violation type: Lef58EolKeepOut   srcs: net:net5564 net:net6275   on Layer M2
+   violation type: Lef58EolKeepOut   srcs: net:net5564 net:net6275   on Layer M2
+   violation type: Metal Spacing     srcs: net:net5564 net:net6275   bbox = (263.0390, 81.0360) - (263.0470, 81.0540) on Layer M2
+
+The release could not wait for a fix, so the edit scripts of release 1.1 were put back (commit 9179753), and release 1.2's second revision changes the same layers as release 1.1's.
+Whether the violation lies at a splice or in the scratch session's own route was not traced.
