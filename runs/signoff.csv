@@ -1,61 +1,61 @@
 name,figure,value
 perak_txc,bench_blocks_per_cycle,2.9412
 perak_txc,bench_cycles,3310
-perak_txc,cell_area_um2,6563.38
+perak_txc,cell_area_um2,6447.1
 perak_txc,core_area_um2,115551
 perak_txc,die_area_um2,117149
 perak_txc,excepted_endpoints,0
 perak_txc,exceptions,4
-perak_txc,hold_slack_ns,0.006325
+perak_txc,hold_slack_ns,0.005817
 perak_txc,period_ns,0.941176
-perak_txc,placed_cells_recorded,49066
+perak_txc,placed_cells_recorded,48044
 perak_txc,power_mw,432.924
-perak_txc,setup_slack_ns,0.002576
-perak_txc,synth_cells,18270
+perak_txc,setup_slack_ns,0.015818
+perak_txc,synth_cells,18241
 perak_txc,timed_endpoints,55360
-perak_txc,wire_length_um,1.73707e+06
+perak_txc,wire_length_um,1.74135e+06
 perak_txc-eco,bench_blocks_per_cycle,2.9412
 perak_txc-eco,bench_cycles,3310
-perak_txc-eco,cell_area_um2,6563.38
+perak_txc-eco,cell_area_um2,6447.1
 perak_txc-eco,core_area_um2,115551
 perak_txc-eco,die_area_um2,117149
 perak_txc-eco,eco_cells_changed,0
 perak_txc-eco,excepted_endpoints,0
 perak_txc-eco,exceptions,4
-perak_txc-eco,hold_slack_ns,0.006325
+perak_txc-eco,hold_slack_ns,0.005957
 perak_txc-eco,period_ns,0.941176
-perak_txc-eco,placed_cells_recorded,49066
+perak_txc-eco,placed_cells_recorded,48044
 perak_txc-eco,power_mw,436.578
-perak_txc-eco,setup_slack_ns,0.002575
-perak_txc-eco,synth_cells,18306
+perak_txc-eco,setup_slack_ns,0.015818
+perak_txc-eco,synth_cells,18312
 perak_txc-eco,timed_endpoints,55360
-perak_txc-eco,wire_length_um,1.73721e+06
+perak_txc-eco,wire_length_um,1.74149e+06
 txc_tile,bench_cycles,2417
-txc_tile,cell_area_um2,2632.05
+txc_tile,cell_area_um2,2632.04
 txc_tile,core_area_um2,6658.28
 txc_tile,die_area_um2,7037.24
 txc_tile,excepted_endpoints,0
 txc_tile,exceptions,4
-txc_tile,hold_slack_ns,0.002369
+txc_tile,hold_slack_ns,0.008372
 txc_tile,period_ns,0.941176
-txc_tile,placed_cells_recorded,18928
-txc_tile,power_mw,48.85
-txc_tile,setup_slack_ns,0.01144
+txc_tile,placed_cells_recorded,18929
+txc_tile,power_mw,48.741
+txc_tile,setup_slack_ns,0.011562
 txc_tile,synth_cells,13299
 txc_tile,timed_endpoints,13330
-txc_tile,wire_length_um,124689
+txc_tile,wire_length_um,123440
 txc_tile-eco,bench_cycles,3258
-txc_tile-eco,cell_area_um2,2632.05
+txc_tile-eco,cell_area_um2,2632.04
 txc_tile-eco,core_area_um2,6658.28
 txc_tile-eco,die_area_um2,7037.24
 txc_tile-eco,eco_cells_changed,0
 txc_tile-eco,excepted_endpoints,0
 txc_tile-eco,exceptions,4
-txc_tile-eco,hold_slack_ns,0.002367
+txc_tile-eco,hold_slack_ns,0.008408
 txc_tile-eco,period_ns,0.941176
-txc_tile-eco,placed_cells_recorded,18928
-txc_tile-eco,power_mw,48.9385
-txc_tile-eco,setup_slack_ns,0.011695
+txc_tile-eco,placed_cells_recorded,18929
+txc_tile-eco,power_mw,48.8278
+txc_tile-eco,setup_slack_ns,0.011558
 txc_tile-eco,synth_cells,13297
 txc_tile-eco,timed_endpoints,13330
-txc_tile-eco,wire_length_um,124951
+txc_tile-eco,wire_length_um,123763
