@@ -9,7 +9,7 @@ perak_txc,exceptions,4
 perak_txc,hold_slack_ns,0.005817
 perak_txc,period_ns,0.941176
 perak_txc,placed_cells_recorded,48044
-perak_txc,power_mw,432.924
+perak_txc,power_mw,431.829
 perak_txc,setup_slack_ns,0.015818
 perak_txc,synth_cells,18241
 perak_txc,timed_endpoints,55360
@@ -25,7 +25,7 @@ perak_txc-eco,exceptions,4
 perak_txc-eco,hold_slack_ns,0.005957
 perak_txc-eco,period_ns,0.941176
 perak_txc-eco,placed_cells_recorded,48044
-perak_txc-eco,power_mw,436.578
+perak_txc-eco,power_mw,432.523
 perak_txc-eco,setup_slack_ns,0.015818
 perak_txc-eco,synth_cells,18312
 perak_txc-eco,timed_endpoints,55360
