@@ -222,3 +222,23 @@ A reading of the released layouts and their records raised nine more cases, R17 
      - moderate
      - The top's hook before global route turns buffer removal off for that stage's repair, as the repairs after placement and after detailed routing already do (commit c63bbc7).
      - ``electrical`` (``port_buffers``) of the top's sign-off runs
+   * - R33
+     - The flow closed timing on the router's own extraction, which leaves the vias without resistance and timed the top's clock 9 ps early against sign-off's extraction, and nothing timed the wires of the last reroute. Release 1.1's top met its 12 ps routed margin in the flow and gave +2.6 ps setup at sign-off, its fast hold 11.4 ps in the flow and 6.3 ps at sign-off.
+     - serious
+     - Routed wires come from OpenROAD's extraction of the DEF with the kit's via resistance, as sign-off extracts them. A closing check times the final wires one corner a session with the specification's constraints, and the stage repairs again or stops while setup is under 10 ps or hold under 5 ps.
+     - the closing check of both levels (``5_2_closing_*`` reports) and the run record "Release 1.2", section "Flow timing against sign-off" (20 worst endpoints of each level and corner by the flow and by sign-off)
+   * - R34
+     - The decoder inputs' setup at the slow corner and hold at the fast corner share one window, and the repair after routing, one corner a session, took 9 to 12 ps from one side each time it mended the other.
+     - moderate
+     - The specification derives the window at both corners (section "Timing closure"). Setup is repaired at the slow corner alone and hold with both corners loaded, so that a hold cell goes in only where the slow corner keeps its setup margin. The capture registers and their hold cells are placed by the flow, not from the derivation.
+     - top sign-off, ``slack`` (setup and hold), and ``runs/decoder_window.tcl`` on the release build
+   * - R35
+     - The tile's budget on the lane bus inputs was never held against the arrivals that the flat top gives, so a top layout could break it while both levels pass their own sign-off.
+     - moderate
+     - ``make check-lane-bus`` compares, per tile and pin, the flat top's arrivals with the tile's own constraints in the tile's frame at both corners, and ``make signoff`` runs it for both revisions (specification, section "Port budgets"). It passed on release 1.1's layouts (+6.1 ps) and fails on release 1.2's at one pin of 6,912, ``u_tile_2/bus_in_data[555]`` driven from ``u_tile_5``, by 14.7 ps at the slow corner, while the flat path meets setup by 40.0 ps. The top's layout holds no constraint of its own for the top's share of the lane bus, so this stays open.
+     - ``make check-lane-bus LEVEL=perak_txc`` (both revisions) on the release build; a tile constraint file without the lane bus input delays fails it
+   * - R36
+     - The second revision's edit destroyed and rerouted every net that it touched, and the router moved neighbouring wires on every layer, so the revision changed 11 masks of the tile and 13 of the top, and ``[frozen] layers`` could hold only layers that a level never uses.
+     - moderate
+     - An edit that keeps the touched nets' wires, cuts only the stubs to pins that leave them, and routes the new connections on M2 to M4 in a session where every other wire is fixed, held every layer from V4 up on release 1.1's layouts (7 masks a level). On release 1.2's top it left three M2 spacing violations, so release 1.2 keeps release 1.1's edit and layers, and the item stays open.
+     - run record "Second revision held above M4" (``frozen`` of both -eco sign-off runs on a copy of the release 1.1 build; the rule check of the top's edit on scratch build r13c); ``frozen`` of the release 1.2 -eco runs with release 1.1's layers

@@ -517,14 +517,14 @@ The mix covers every gate of the second revision (NAND2, NOR2, AOI22, AND4 and A
 Every input of a cluster is tied to its own TIELO and every output is left open.
 The cells are inserted after global placement, next to an anchor that the script finds by query, and are legalized with the rest of the design and kept from every later repair.
 
-The spares come to about 1% of each level's placed cells, 18,928 in the tile and 49,066 at the top in release 1.1 (the top's count grew from 46,920 in the first build when the tile's model gained its wires).
+The spares come to about 1% of each level's placed cells, 18,929 in the tile and 48,044 at the top in release 1.2.
 
 ======  ========================================================  =========  =====
 Level   Clusters                                                  Cells      Share
 ======  ========================================================  =========  =====
 Tile    one at each buffer's write-valid flop (4 x 11), the flag  191        1.01%
         cluster (15), 12 on a regular grid (12 x 11)
-Top     one each at the read control, the register block and      473 gates  0.97%
+Top     one each at the read control, the register block and      473 gates  0.99%
         the decoder interface, 24 in the spine on a grid of 8 x   and 2
         3, 16 in the channels (two in each gap between tiles,     flops
         one in each edge channel), 43 x 11
@@ -610,44 +610,68 @@ Every tile must keep both margins at both corners.
 
 The first cell is a buffer on every lane bus pin and on ``clk``.
 Its output is taken because the slew at its input comes from the driving cell of the constraints in the tile alone and from the spine wire in the flat top.
-At ``u_tile_5/bus_in_data[378]`` the input buffer is 10.0 ps slower in the flat top (34.1 ps against 24.1 ps, slow corner).
+On release 1.1's layouts the input buffer of ``u_tile_5/bus_in_data[378]`` was 10.0 ps slower in the flat top (34.1 ps against 24.1 ps, slow corner).
 P is read from the worst flat path through x.
 A launch inside the same tile shares more of the clock tree with some capture registers than with others, so P is held to the spread between late and early arrival at y.
 The check stops when a lane bus input has no path from ``clk`` in the tile alone, when the two netlists put different cells behind a pin, or when an arrival or a flat path is missing.
-The tile alone is timed in the same timer as sign-off, and it gives the tile's sign-off figures exactly (setup +6.187 ps at the slow corner, hold +16.740 ps at the fast corner).
+The tile alone is timed in the same timer as sign-off, and it gives the tile's sign-off figures exactly (setup +11.562 ps at the slow corner, hold +8.372 ps at the fast corner, release 1.2).
 
-The release build of 1.1 gives these margins, each the worst over a tile's 864 lane bus pins and both edges (``make check-lane-bus LEVEL=perak_txc``).
+The release build of 1.2 gives these margins, each the worst over a tile's 864 lane bus pins and both edges (``make check-lane-bus LEVEL=perak_txc``).
 
 ========  ============  ===========  ============  ===========
 Tile      Setup, slow   Hold, slow   Setup, fast   Hold, fast
 ========  ============  ===========  ============  ===========
-u_tile_0  +23.7 ps      +103.8 ps    +269.5 ps     +57.8 ps
-u_tile_1  +91.9 ps      +105.0 ps    +319.3 ps     +62.1 ps
-u_tile_2  +20.8 ps      +113.1 ps    +280.9 ps     +64.8 ps
-u_tile_3  +109.5 ps     +114.3 ps    +363.0 ps     +62.6 ps
-u_tile_4  +62.7 ps      +118.7 ps    +308.5 ps     +74.0 ps
-u_tile_5  +6.1 ps       +135.6 ps    +255.2 ps     +77.7 ps
-u_tile_6  +110.9 ps     +109.8 ps    +339.1 ps     +76.3 ps
-u_tile_7  +29.9 ps      +182.6 ps    +279.4 ps     +101.7 ps
+u_tile_0  +6.6 ps       +95.1 ps     +273.7 ps     +53.0 ps
+u_tile_1  +75.6 ps      +110.4 ps    +339.7 ps     +61.9 ps
+u_tile_2  -14.7 ps      +115.4 ps    +294.3 ps     +67.0 ps
+u_tile_3  +85.2 ps      +119.6 ps    +337.8 ps     +69.5 ps
+u_tile_4  +77.9 ps      +125.5 ps    +315.7 ps     +80.5 ps
+u_tile_5  +30.8 ps      +148.7 ps    +286.4 ps     +86.4 ps
+u_tile_6  +97.0 ps      +99.0 ps     +325.1 ps     +67.3 ps
+u_tile_7  +37.4 ps      +184.4 ps    +293.9 ps     +104.2 ps
 ========  ============  ===========  ============  ===========
 
-======  =====  =========  ========  ==============  ==============================
-Corner  Check  Margin     Credit P  Margin without  Pin
-======  =====  =========  ========  ==============  ==============================
-slow    setup  +6.1 ps    22.1 ps   -16.1 ps        ``u_tile_5/bus_in_data[378]``
-slow    hold   +103.8 ps  39.7 ps   +64.1 ps        ``u_tile_0/bus_in_data[13]``
-fast    setup  +255.2 ps  12.7 ps   +242.5 ps       ``u_tile_5/bus_in_data[348]``
-fast    hold   +57.8 ps   20.7 ps   +37.0 ps        ``u_tile_0/bus_in_data[13]``
-======  =====  =========  ========  ==============  ==============================
-
-The second revision (``REVISION=eco``) gives the same figures within 0.7 ps.
-The worst pin, ``u_tile_5/bus_in_data[378]``, is driven by ``u_tile_3`` across the spine.
-Its flat path to ``u_lane_select.sel_data[28]`` meets setup by 50.2 ps, and the same path in the tile alone, timed with the check's inputs, by 45.1 ps.
-The two are 1.0 ps less apart than the margin, because the slews past the first buffer and at the capture clock still differ slightly.
+One pin misses: ``u_tile_2/bus_in_data[555]``, launched in ``u_tile_5`` and carried across the spine, arrives 14.7 ps later than the tile's own constraints allow at the slow corner (29.5 ps without the 14.8 ps credit), while its flat path to ``u_lane_select.sel_data[55]`` meets setup by 40.0 ps.
+The top takes more than its 45% on that pin, because its layout is timed against the tile's model, whose arcs give the tile's real paths, and nothing in the top's constraints holds its own share.
+On release 1.1's layouts the worst pin met the budget by 6.1 ps.
 
 The top is laid out and signed off against the tile's timing model, which is written from the tile's routed layout with its extracted wires (design review R31), so its arcs give what the tile's own timing gives (291.4 ps from ``clk`` to ``adv_ready_out[0]`` at no load, slow corner).
 The top's layout flow reads a file of its own constraints (``constraints/perak_txc.layout.sdc``), which holds none at present.
 Sign-off, the views and the flat checks read the specification's constraints only.
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Both levels are closed on the final wires as sign-off extracts and times them: OpenROAD's extraction of the routed DEF with the kit's via resistance, one corner a session, the specification's constraints and 5% derates.
+The closing check asks at least 10 ps of setup and 5 ps of hold at every endpoint and corner, and the repair after routing aims 2 ps beyond both (12 ps and 7 ps) for the reroute that follows it.
+The closing check and sign-off agreed within 0.7 ps on the worst setup and hold of each level in the scratch builds of this release.
+
+The decoder inputs bind both margins at the top.
+Each one is registered in the spine, about 100 um below its pin on the north edge, and its budget is counted from the reference register whose clock arrival is nearest the mean at the corner.
+For a data path *P* from the pin to the capture register, with the capture register's clock arrival *C* and the reference register's *R*:
+
+* setup at the slow corner: *P* <= 941.2 - 612 - 28 - t\ :sub:`setup` + (0.95 *C* - 1.05 *R*)
+* hold at the fast corner: *P* >= 8 + t\ :sub:`hold` + (1.05 *C* - 0.95 *R*)
+
+The derates take 10% of the clock insertion from the window at each corner, about 49 ps at the slow corner and 28 ps at the fast one, because the reference and the capture register share only the first levels of the tree.
+The window and the data paths of the 1,030 decoder inputs in the release build of 1.2 (``runs/decoder_window.tcl``):
+
+=========================  ===================  ===================
+Figure                     Slow corner, setup   Fast corner, hold
+=========================  ===================  ===================
+Mean clock arrival         489.3 ps             276.5 ps
+Port arrival               1,140.8 to 1,195.0   257.1 to 273.0 ps
+Required at the register   1,298.1 to 1,353.1   294.0 to 315.7 ps
+Window for *P*             at most 133.0 to     at least 27.1 to
+                           205.5 ps             55.4 ps
+Data path *P*              69.6 to 185.4 ps     37.9 to 92.7 ps
+Slack                      15.8 to 81.5 ps      6.1 to 44.9 ps
+=========================  ===================  ===================
+
+A decoder path is 1.5 to 2.4 times slower at the slow corner than at the fast one (2.1 on average), so a hold cell that adds *d* at the fast corner takes about 2.1 *d* of setup.
+Even a path with both corners' narrowest windows and the steepest ratio keeps both margins while 32 ps <= *P*\ :sub:`fast` and 2.4 *P*\ :sub:`fast` <= 123 ps, a range of 19 ps at the fast corner, several hold cells wide, so both margins fit at every decoder input.
+Setup is therefore repaired at the slow corner alone and hold with both corners loaded, so that a hold cell goes in only where the slow corner keeps its 12 ps.
+Repaired one corner a session, the two repairs took 9 to 12 ps from each other's ends in turn.
 
 Power
 ~~~~~

@@ -2,7 +2,7 @@ Layout runs
 ===========
 
 One row for each layout run that reached a stage worth recording.
-Slacks are in picoseconds at the slow corner (setup) and over both corners (hold), from the flow's own report of that stage, with the extraction rules of the platform (not sign-off's).
+Slacks are in picoseconds at the slow corner (setup) and over both corners (hold), from the flow's own report of that stage; up to release 1.1 with the router's own extraction, and from release 1.2 on with the closing check's, which is sign-off's (run record "Release 1.2").
 Overflow is counted in tracks at global routing, and the DRC count is the router's.
 Area is the standard-cell and macro area in square microns, and utilization is over the core.
 Each run is made by the make target named in its row, and a figure in parentheses is the second revision's. Runs 1 to 13 were made in one build folder while the scripts changed, before the commits that hold them; the builds rel and final started from an empty folder with the committed scripts (run record "Release builds from a clean folder").
@@ -329,3 +329,95 @@ Each run is made by the make target named in its row, and a figure in parenthese
      - (0)
      - 62,861
      - 55%
+
+   * - r13a
+     - tile
+     - ``handoff`` (scratch; repair one corner a session, closing check)
+     - final
+     - 11.6
+     - 0
+     - 8.4
+     -
+     - 0
+     - 3,790
+     - 57%
+
+   * - r13a
+     - top
+     - ``handoff`` (scratch; sessions slow, fast, slow, fast, slow, closing check)
+     - final
+     - 13.5
+     - 0
+     - 7.1
+     -
+     - 0
+     -
+     - 55%
+
+   * - r13b
+     - tile
+     - ``handoff`` (scratch; setup and hold repair with both corners loaded)
+     - closing check, round 2, stopped
+     - 8.3
+     -
+     - 14.2
+     -
+     -
+     -
+     -
+
+   * - r13c
+     - tile
+     - ``handoff handoff-eco`` (scratch; setup at the slow corner, hold with both corners loaded)
+     - final, both revisions
+     - 11.6 (12.2)
+     - 0
+     - 8.4 (8.5)
+     -
+     - 0
+     - 3,790
+     - 57%
+
+   * - r13c
+     - top
+     - ``handoff handoff-eco`` (scratch; sessions slow, both, slow, both)
+     - final, both revisions
+     - 15.8 (15.8)
+     - 0
+     - 6.1 (6.7)
+     -
+     - 0
+     - 63,013
+     - 55%
+
+Buffers, inverters and hold cells by stage
+------------------------------------------
+
+The stage reports count them with ``flow/common/cell_counts.tcl`` (release 1.1's databases were counted with the same script afterwards), and the run record "Release 1.2", section "Cells by stage", names the step that adds them.
+Placed cells are counted as sign-off counts them, tie cells included and tap, fill and decap cells left out.
+
+=======  =====  ===============  =======  =========  ==========  ======
+Build    Level  Stage            Buffers  Inverters  Hold cells  Placed
+=======  =====  ===============  =======  =========  ==========  ======
+1.1 a    top    placement        14,613   12,331     0           40,151
+1.1 a    top    clock tree       14,495   11,743     2,529       39,454
+1.1 a    top    global route     18,636   12,717     5,922       44,641
+1.1 a    top    final            20,915   12,717     8,201       46,920
+1.1      top    placement        14,523   13,444     0           41,180
+1.1      top    clock tree       15,202   13,752     3,515       42,167
+1.1      top    global route     20,068   14,061     6,657       47,413
+1.1      top    final            21,721   14,061     8,310       49,066
+1.2      top    placement        14,596   13,431     0           41,229
+1.2      top    clock tree       16,050   13,254     3,878       42,498
+1.2      top    final            20,654   14,190     6,012       48,044
+1.1      tile   placement        1,799    2,782      2           16,288
+1.1      tile   clock tree       3,914    2,772      1,942       18,391
+1.1      tile   global route     4,186    2,783      2,214       18,674
+1.1      tile   final            4,114    2,783      2,481       18,928
+1.2      tile   placement        1,799    2,782      2           16,288
+1.2      tile   clock tree       3,914    2,772      1,942       18,391
+1.2      tile   final            4,200    2,783      2,478       18,929
+=======  =====  ===============  =======  =========  ==========  ======
+
+"1.1 a" is release 1.1's first build (commit d5d067d) and "1.1" its release build (70792d3); the tile was the same in both.
+Release 1.2's figures are those of the release build (the stage reports of place, clock tree and final; global route has no report of its own).

@@ -103,11 +103,9 @@ Each run was made from the clone on build h_eco, into the folder where ``make si
    SIGNOFF PASS txc_tile-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
    PASS  frozen       18 of 18 items passed, 293 s
-   PASS  slack        36 of 36 items passed, 961 s
-   PASS  lvs          7 of 7 items passed, 985 s
    PASS  routing      6 of 6 items passed, 2549 s
-
-The top's run had passed 26 checks, with antenna and rebuilt not applicable, when this record was written, and its drc and mutants checks were still running; levels, goals and record come after them.
+   PASS  drc          3 of 3 items passed, 6737 s
+   SIGNOFF PASS perak_txc-eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 Both frozen checks held ``base_layers`` and each of V4, M5, V5, M6, V6, M7, V7, M8, V8, M9 and V9 with 0 changes, and counted 36 nets rerouted in the tile and 17 at the top.
 Runs with ``--only`` before them (folders ``so_tile_eco_part`` and ``so_top_eco_part``) had passed the same frozen, routing and timing checks; their goals check stopped only because those runs measured no placement figures.
@@ -117,13 +115,13 @@ Figure                                          Release 1.1             This edi
 ==============================================  ======================  ======================
 Tile sign-off setup / hold                      +6.2 / +16.8 ps         +6.2 / +16.7 ps
 Top sign-off setup / hold                       +2.6 / +6.3 ps          +2.6 / +6.3 ps
+Top power on the workload                       433.6 mW                433.6 mW
 Top flat timing, setup / hold                   +29.8 / +10.1 ps        +20.3 / +10.1 ps
 Tile flat timing, setup / hold                  +6.8 / +12.9 ps         +6.8 / +13.9 ps
 Advance loop (flat, slow)                       +48.5 ps                +50.0 ps
 ``make check-eco``                              92 gates, no flop       92 gates, no flop
 ==============================================  ======================  ======================
 
-The top's sign-off margins are those of the run with ``--only`` (folder ``so_top_eco_part``), whose slack check the full run repeated with the same result.
 The flat figures come from ``make check-flat-timing`` and ``make check-advance-loop`` with ``REVISION=eco`` on the same build, after the top's sign-off had written its parasitics.
 ``make check-eco`` counted 11 spares used in each tile and 4 at the top, and no cell added, removed, resized or moved at either level.
 
@@ -144,7 +142,7 @@ Not done
 
 The new connections have no fallback above M4: where one cannot be routed on M2 to M4, the edit stops on the rule check or the splice, and the configurations' layers would have to change with it.
 A net that loses a pin and gains none keeps any open end that its stub left above M4; no net of this edit is such a net.
-The run was made on release 1.1's base layouts only, not on a rebuilt base.
+The run above was made on release 1.1's base layouts; the next section gives the same scripts on release 1.2's.
 The tile's scan shift and target checks were not run for the second revision.
 
 On the layouts of release 1.2
