@@ -67,24 +67,24 @@ It does not compare the LEF abstracts or their blockages, so the release build's
 Hand-off figures
 ----------------
 
-All figures come from the release build of release 1.1 (run record "Release 1.1"), made by ``make -j2 signoff`` with the release bars from a clean clone at commit 70792d3 in an empty build folder.
+All figures come from the release build of release 1.2 (run record "Release 1.2"), made by ``make -j2 signoff`` with the release bars from a clean clone at commit 093ad4f in an empty build folder.
 A figure in parentheses is the second revision's.
 
 ==================================  =====================================  ===========================================
 Figure                              Value                                  Run
 ==================================  =====================================  ===========================================
 Sign-off, tile and top              SIGNOFF PASS in both revisions         the four sign-off runs
-Flat timing, top with the tiles     setup +43.0 ps (+29.8 ps), hold        ``make check-flat-timing LEVEL=perak_txc``
-                                    +10.1 ps (+10.1 ps)
-Advance-loop slack (flat, slow)     +50.2 ps (+48.5 ps)                    ``make check-advance-loop LEVEL=perak_txc``
+Flat timing, top with the tiles     setup +32.4 ps (+32.4 ps), hold        ``make check-flat-timing LEVEL=perak_txc``
+                                    +7.1 ps (+7.1 ps)
+Advance-loop slack (flat, slow)     +54.7 ps (+54.7 ps)                    ``make check-advance-loop LEVEL=perak_txc``
 Gates and flops of the change       92 gates (8 x 11 + 4), no flop         ``make check-eco``
 Cells added / moved / resized       none at either level                   ``make check-eco``, ``frozen``
 Masks changed by the revision       tile M1 to M6, V1 to V5; top M1 to     ``frozen`` of the -eco runs
                                     M7, V1 to V6
-Placed cells, tile                  18,928, spares included                sign-off figure ``placed_cells``
-Placed cells, top's own             49,066, spares included                sign-off figure ``placed_cells``
-Placed cells, block                 200,490 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
-Cells after synthesis, block        124,662, tile 13,299 and top 18,270    ``make power-breakdown LEVEL=perak_txc``
+Placed cells, tile                  18,929, spares included                sign-off figure ``placed_cells``
+Placed cells, top's own             48,044, spares included                sign-off figure ``placed_cells``
+Placed cells, block                 199,476 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
+Cells after synthesis, block        124,633, tile 13,299 and top 18,241    ``make power-breakdown LEVEL=perak_txc``
 ==================================  =====================================  ===========================================
 
 Power
@@ -110,20 +110,20 @@ Clock insertion
 ~~~~~~~~~~~~~~~
 
 The chip balances its clock tree against the arrival at the block's registers.
-The arrivals below run from the ``clk`` pin to the clock pin of every register of the block, the tiles' included, in the flat routed design without on-chip variation, and are the same in both revisions (the second revision's ``clk`` skew at the slow corner is 73 ps).
+The arrivals below run from the ``clk`` pin to the clock pin of every register of the block, the tiles' included, in the flat routed design without on-chip variation (base revision).
 
 ===========  =======  ==========  ===================  ==================  =======
 Clock        Corner   Registers   Least insertion      Most insertion      Skew
 ===========  =======  ==========  ===================  ==================  =======
-``clk``      slow     33,007      445 ps               519 ps              74 ps
-``clk``      fast     33,007      248 ps               296 ps              48 ps
-``reg_clk``  slow     138         475 ps               507 ps              31 ps
-``reg_clk``  fast     138         270 ps               285 ps              15 ps
+``clk``      slow     33,007      431 ps               512 ps              81 ps
+``clk``      fast     33,007      247 ps               290 ps              43 ps
+``reg_clk``  slow     138         459 ps               499 ps              40 ps
+``reg_clk``  fast     138         257 ps               279 ps              21 ps
 ===========  =======  ==========  ===================  ==================  =======
 
-The 64 SRAM clock pins see 450 to 488 ps at the slow corner and 253 to 282 ps at the fast one.
-The skew includes the spread between early and late arrival at one pin (up to 33 ps), which the chip's own analysis takes back as reconvergence pessimism.
-These come from ``make check-clock-insertion LEVEL=perak_txc`` (``REVISION=eco``), which reads sign-off's extraction.
+The 64 SRAM clock pins see 436 to 478 ps at the slow corner and 252 to 279 ps at the fast one.
+The skew includes the spread between early and late arrival at one pin (up to 31 ps), which the chip's own analysis takes back as reconvergence pessimism.
+These come from ``make check-clock-insertion LEVEL=perak_txc``, which reads sign-off's extraction.
 
 Static drop
 ~~~~~~~~~~~
@@ -133,7 +133,7 @@ Part                               Drop                    Run
 =================================  ======================  =====================================
 Inside a tile, from its M6 pins    0.97% VDD, 0.87% VSS    sign-off of ``txc_tile`` (-eco alike)
 Top, from its M7 pins              1.38% VDD and VSS       sign-off of ``perak_txc`` (-eco alike)
-Top's own cells                    0.80% VDD, 0.68% VSS    ``make check-ir-top``
+Top's own cells                    0.78% VDD, 0.71% VSS    ``make check-ir-top``
 =================================  ======================  =====================================
 
 The block's drop counts from its M7 supply pins, 51 VDD and 50 VSS straps of 0.544 um that run over the whole die at a pitch of 10.668 um, each fed along its whole length in the analysis.
