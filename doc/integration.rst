@@ -97,11 +97,11 @@ Each SRAM counts at its Liberty power plus the specification's 4 mW, and every S
 Part                         Count    Base                Second revision
 ===========================  =======  ==================  ==================
 SRAMs (estimate)             32       315.5 mW            315.6 mW
-Tiles' logic                 8        61.1 mW             61.7 mW
+Tiles' logic                 8        61.2 mW             61.7 mW
 Tiles' clock network         8        13.2 mW             13.3 mW
-Top's own logic              1        39.9 mW             39.9 mW
-Top's own clock network      1        3.1 mW              3.1 mW
-Block (estimate)                      432.9 mW            433.6 mW
+Top's own logic              1        38.7 mW             38.7 mW
+Top's own clock network      1        3.3 mW              3.3 mW
+Block (estimate)                      431.8 mW            432.5 mW
 ===========================  =======  ==================  ==================
 
 These come from ``make power-breakdown LEVEL=perak_txc`` (``REVISION=eco``) on the top's sign-off run.
