@@ -164,4 +164,4 @@ What failed or went unchecked
 * The closing check times with the layout tool's timer, which differs from sign-off's on the tile's port paths with much slack (section "Flow timing against sign-off").
 * The decoder interface's capture registers are not placed from the derived window.
 * The top's two power rows of the run table were recorded from the release build after the release run, because the recording build could not count the tiles' power; the release run's ``record`` check compared the new power with release 1.1's figures.
-* The project's checks of the release build were run with the same make targets into a second folder (``release13_pre``) while the release's own sign-off runs were still going, and gave the figures in this record and the README; the release's own check stage had not ended when this record was written.
+* The project's checks of the release build were also run with the same make targets into a second folder (``release13_pre``) while the release's own sign-off runs were still going. The release's own check stage then gave the same figures and ended on the base revision's lane bus check (``make`` exit 2), so the second revision's lane bus check comes from the second folder only (the same -14.7 ps).
