@@ -114,10 +114,13 @@ extract_final = $(1) run OPENROAD_EXE=$(OPENROAD_EXTRACT) RUN_SCRIPT=$(CURDIR)/f
 FLOORPLAN_FLOW := flow/common/scan.tcl flow/common/pins.tcl flow/common/scan_swap.tcl
 GLOBAL_PLACE_FLOW := flow/common/scan.tcl flow/common/scan_stitch.tcl flow/common/spares.tcl
 PLACE_FLOW := flow/common/place_repair.tcl
-CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(TOP_LAYOUT_SDC)
-GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(TOP_LAYOUT_SDC)
-TOP_GLOBAL_ROUTE_FLOW := $(GLOBAL_ROUTE_FLOW) flow/perak_txc/pre_global_route.tcl
-CLOSING_FLOW := flow/common/routed_repair.tcl flow/common/closing.tcl flow/common/extract_routed.tcl
+# Each level's stages list only that level's own layout constraints, so that a change to one level's
+# constraints restarts none of the other's stages.
+TILE_CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
+TOP_CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TOP_LAYOUT_SDC)
+TILE_GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
+TOP_GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TOP_LAYOUT_SDC) flow/perak_txc/pre_global_route.tcl
+CLOSING_FLOW := flow/common/routed_repair.tcl flow/common/hold_flops.tcl flow/common/closing.tcl flow/common/extract_routed.tcl
 ROUTE_FLOW := flow/common/post_route.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(CLOSING_FLOW)
 TOP_ROUTE_FLOW := flow/common/constraints.tcl $(TOP_LAYOUT_SDC) $(CLOSING_FLOW)
 LAYOUT_SETTINGS := DONT_USE_CELLS=$(DONT_USE)
@@ -165,7 +168,7 @@ $(TILE_RESULTS)/place.inputs.sha1: $(TILE_RESULTS)/place.stamp
 
 $(TILE_RESULTS)/cts.stamp: $(TILE_RESULTS)/place.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,3_place.odb 3_place.sdc) $(TILE_CONFIG) $(TILE_SDC) \
-	  $(CTS_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,4_cts.odb 4_cts.sdc),$(LAYOUT_INSTALLED))
+	  $(TILE_CTS_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,4_cts.odb 4_cts.sdc),$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/cts.inputs.sha1: $(TILE_RESULTS)/cts.stamp
 	$(ORFS_TILE) do-cts
@@ -173,7 +176,7 @@ $(TILE_RESULTS)/cts.inputs.sha1: $(TILE_RESULTS)/cts.stamp
 
 $(TILE_RESULTS)/global_route.stamp: $(TILE_RESULTS)/cts.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,4_cts.odb 4_cts.sdc) $(TILE_CONFIG) $(TILE_SDC) \
-	  $(GLOBAL_ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide),$(LAYOUT_INSTALLED))
+	  $(TILE_GLOBAL_ROUTE_FLOW),$(LAYOUT_SETTINGS),$(addprefix $(TILE_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide),$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/global_route.inputs.sha1: $(TILE_RESULTS)/global_route.stamp
 	$(ORFS_TILE) do-5_1_grt
@@ -277,11 +280,16 @@ ORFS_TOP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   PRE_FLOORPLAN_TCL=$(CURDIR)/tools/layout_settings.tcl
 
 # The tile's views come first, so that the top's synthesis reads their timing model.
+# The top is placed against the specification's constraints alone; its layout's own constraints (the
+# top's shares of the lane bus and the advance flags) come in from the clock tree on
+# (flow/common/constraints.tcl). Placed against the lane bus share, the top's decoder capture registers
+# moved, and the decoder inputs' hold fell to +0.9 ps at the fast corner (scratch build t14), where the
+# routed repair could not mend it without taking setup below its margin.
 $(TOP_RESULTS)/netlist.stamp: $(TILE_VIEWS).inputs.sha1 $(TOP_SYNTH).inputs.sha1 FORCE
-	+@$(call stage_stamp,$(TOP_SYNTH)/perak_txc.v $(TOP_SDC) $(TOP_LAYOUT_SDC),,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc)
+	+@$(call stage_stamp,$(TOP_SYNTH)/perak_txc.v $(TOP_SDC),,$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc)
 
 $(TOP_RESULTS)/netlist.inputs.sha1: $(TOP_RESULTS)/netlist.stamp
-	cat $(TOP_SDC) $(TOP_LAYOUT_SDC) > $(TOP_RESULTS)/1_2_yosys.sdc
+	cat $(TOP_SDC) > $(TOP_RESULTS)/1_2_yosys.sdc
 	cp $(TOP_SYNTH)/perak_txc.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $< $@
 
@@ -314,7 +322,7 @@ $(TOP_RESULTS)/place.inputs.sha1: $(TOP_RESULTS)/place.stamp
 
 $(TOP_RESULTS)/cts.stamp: $(TOP_RESULTS)/place.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,3_place.odb 3_place.sdc) $(TOP_CONFIG) $(TILE_VIEW_FILES) $(TOP_SDC) \
-	  $(CTS_FLOW),$(LAYOUT_SETTINGS) CTS_ARGS=$(TOP_CTS_ARGS),$(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc),$(LAYOUT_INSTALLED))
+	  $(TOP_CTS_FLOW),$(LAYOUT_SETTINGS) CTS_ARGS=$(TOP_CTS_ARGS),$(addprefix $(TOP_RESULTS)/,4_cts.odb 4_cts.sdc),$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/cts.inputs.sha1: $(TOP_RESULTS)/cts.stamp
 	$(ORFS_TOP) do-cts
@@ -335,15 +343,20 @@ $(TOP_RESULTS)/global_route.inputs.sha1: $(TOP_RESULTS)/global_route.stamp
 # The top's routed repair runs outside the router's session, one corner a session, slow and fast
 # twice and then slow again, before the closing check.
 ROUTED_SESSIONS := 1_slow 1_both 2_slow 2_both
+# Its sessions with both corners, which repair hold alone, read the specification's constraints only
+# (flow/common/routed_repair.tcl): the shares in the layout's own constraints are for setup.
+TOP_HOLD_SESSION_SDC := func
+# In those sessions, registers below the hold margin may take a stronger scan flop (flow/common/hold_flops.tcl).
+TOP_HOLD_FLOPS := HOLD_FLOP_CELL=SDFHx4_ASAP7_75t_R HOLD_FLOP_FROM=SDFHx1_ASAP7_75t_R,SDFHx2_ASAP7_75t_R,SDFHx3_ASAP7_75t_R
 
 $(TOP_RESULTS)/route.stamp: $(TOP_RESULTS)/global_route.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide) $(TOP_CONFIG) $(TILE_VIEW_FILES) \
 	  $(TOP_SDC) $(TOP_ROUTE_FLOW),$(LAYOUT_SETTINGS) ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS) ROUTED_SESSIONS=$(ROUTED_SESSIONS) \
-	  CLOSING_ROUNDS=$(CLOSING_ROUNDS),$(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc 5_2_route.spef),$(LAYOUT_INSTALLED))
+	  HOLD_SESSION_SDC=$(TOP_HOLD_SESSION_SDC) $(TOP_HOLD_FLOPS) CLOSING_ROUNDS=$(CLOSING_ROUNDS),$(addprefix $(TOP_RESULTS)/,5_route.odb 5_route.sdc 5_2_route.spef),$(LAYOUT_INSTALLED))
 
 $(TOP_RESULTS)/route.inputs.sha1: $(TOP_RESULTS)/route.stamp
 	$(ORFS_TOP) do-5_2_route
-	$(call routed_closing,$(ORFS_TOP),$(TOP_RESULTS),$(ROUTED_SESSIONS))
+	$(call routed_closing,$(ORFS_TOP) HOLD_SESSION_SDC=$(TOP_HOLD_SESSION_SDC) $(TOP_HOLD_FLOPS),$(TOP_RESULTS),$(ROUTED_SESSIONS))
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
