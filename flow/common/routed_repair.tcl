@@ -12,6 +12,14 @@ foreach corner $::env(CORNERS) {
 
 # The constraints are read after the wires, as sign-off reads them, so that the port budgets count from
 # the register nearest the mean arrival at each corner.
+# The sessions with both corners repair hold alone, and the hold repair keeps every setup slack of the
+# session above the setup margin: where the layout's own constraints left any end below it (the top's
+# lane bus crossings at 8.0 ps of their 45% share, scratch build t14), it mended no hold miss at all
+# (u_decoder_if.msg_data[327] stayed at +1.8 ps). With HOLD_SESSION_SDC = func (the top's flow sets it), these
+# sessions read the specification's constraints only, as the closing check does.
+if {[llength $::env(CORNERS)] > 1 && [info exists ::env(HOLD_SESSION_SDC)] && $::env(HOLD_SESSION_SDC) eq "func"} {
+  unset -nocomplain ::env(LAYOUT_SDC)
+}
 source [file join [file dirname [file normalize [info script]]] constraints.tcl]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -26,6 +34,11 @@ if {$::env(CORNERS) eq "slow"} {
 }
 repair_timing -hold -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   {*}$::env(ROUTED_HOLD_ARGS) -verbose
+# what the hold repair left below its margin, with both corners loaded
+if {[llength $::env(CORNERS)] > 1 && [info exists ::env(HOLD_FLOP_CELL)] && $::env(HOLD_FLOP_CELL) ne ""} {
+  source [file join [file dirname [file normalize [info script]]] hold_flops.tcl]
+  hold_flops::upsize $::env(ROUTED_HOLD_MARGIN) $::env(ROUTED_SETUP_MARGIN)
+}
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
