@@ -1,35 +1,35 @@
 name,figure,value
 perak_txc,bench_blocks_per_cycle,2.9412
 perak_txc,bench_cycles,3310
-perak_txc,cell_area_um2,6447.1
+perak_txc,cell_area_um2,6332.97
 perak_txc,core_area_um2,115551
 perak_txc,die_area_um2,117149
 perak_txc,excepted_endpoints,0
 perak_txc,exceptions,4
-perak_txc,hold_slack_ns,0.005817
+perak_txc,hold_slack_ns,0.006521
 perak_txc,period_ns,0.941176
-perak_txc,placed_cells_recorded,48044
-perak_txc,power_mw,431.829
-perak_txc,setup_slack_ns,0.015818
+perak_txc,placed_cells_recorded,44966
+perak_txc,power_mw,432.021
+perak_txc,setup_slack_ns,0.014901
 perak_txc,synth_cells,18241
 perak_txc,timed_endpoints,55360
-perak_txc,wire_length_um,1.74135e+06
+perak_txc,wire_length_um,1.74846e+06
 perak_txc-eco,bench_blocks_per_cycle,2.9412
 perak_txc-eco,bench_cycles,3310
-perak_txc-eco,cell_area_um2,6447.1
+perak_txc-eco,cell_area_um2,6332.97
 perak_txc-eco,core_area_um2,115551
 perak_txc-eco,die_area_um2,117149
 perak_txc-eco,eco_cells_changed,0
 perak_txc-eco,excepted_endpoints,0
 perak_txc-eco,exceptions,4
-perak_txc-eco,hold_slack_ns,0.005957
+perak_txc-eco,hold_slack_ns,0.006521
 perak_txc-eco,period_ns,0.941176
-perak_txc-eco,placed_cells_recorded,48044
-perak_txc-eco,power_mw,432.523
-perak_txc-eco,setup_slack_ns,0.015818
+perak_txc-eco,placed_cells_recorded,44966
+perak_txc-eco,power_mw,432.716
+perak_txc-eco,setup_slack_ns,0.013958
 perak_txc-eco,synth_cells,18312
 perak_txc-eco,timed_endpoints,55360
-perak_txc-eco,wire_length_um,1.74149e+06
+perak_txc-eco,wire_length_um,1.7486e+06
 txc_tile,bench_cycles,2417
 txc_tile,cell_area_um2,2632.04
 txc_tile,core_area_um2,6658.28
