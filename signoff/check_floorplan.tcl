@@ -141,7 +141,8 @@ if {$level eq "txc_tile"} {
   }
 }
 
-# scan chains, followed through buffers and inverter pairs from each scan input to its scan output
+# scan chains, followed through buffers and inverters from each scan input to its scan output; the repair
+# may buffer a long scan hop with clock inverters (CKINVDC), as on release 1.2's top (chain 32)
 proc chain_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -151,7 +152,7 @@ proc chain_loads {net} {
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
       lappend found [list flop $inst]
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal]} { lappend found {*}[chain_loads [$out getNet]] }
       }
