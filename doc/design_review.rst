@@ -235,10 +235,20 @@ A reading of the released layouts and their records raised nine more cases, R17 
    * - R35
      - The tile's budget on the lane bus inputs was never held against the arrivals that the flat top gives, so a top layout could break it while both levels pass their own sign-off.
      - moderate
-     - ``make check-lane-bus`` compares, per tile and pin, the flat top's arrivals with the tile's own constraints in the tile's frame at both corners, and ``make signoff`` runs it for both revisions (specification, section "Port budgets"). It passed on release 1.1's layouts (+6.1 ps) and fails on release 1.2's at one pin of 6,912, ``u_tile_2/bus_in_data[555]`` driven from ``u_tile_5``, by 14.7 ps at the slow corner, while the flat path meets setup by 40.0 ps. The top's layout holds no constraint of its own for the top's share of the lane bus, so this stays open.
+     - ``make check-lane-bus`` compares, per tile and pin, the flat top's arrivals with the tile's own constraints in the tile's frame at both corners, and ``make signoff`` runs it for both revisions (specification, section "Port budgets"). It passed on release 1.1's layouts (+6.1 ps) and failed on release 1.2's first build at one pin of 6,912, ``u_tile_2/bus_in_data[555]`` driven from ``u_tile_5``, by 14.7 ps at the slow corner, while the flat path met setup by 40.0 ps; R37 holds the top's share.
      - ``make check-lane-bus LEVEL=perak_txc`` (both revisions) on the release build; a tile constraint file without the lane bus input delays fails it
    * - R36
      - The second revision's edit destroyed and rerouted every net that it touched, and the router moved neighbouring wires on every layer, so the revision changed 11 masks of the tile and 13 of the top, and ``[frozen] layers`` could hold only layers that a level never uses.
      - moderate
      - An edit that keeps the touched nets' wires, cuts only the stubs to pins that leave them, and routes the new connections on M2 to M4 in a session where every other wire is fixed, held every layer from V4 up on release 1.1's layouts (7 masks a level). On release 1.2's top it left three M2 spacing violations, so release 1.2 keeps release 1.1's edit and layers, and the item stays open.
      - run record "Second revision held above M4" (``frozen`` of both -eco sign-off runs on a copy of the release 1.1 build; the rule check of the top's edit on scratch build r13c); ``frozen`` of the release 1.2 -eco runs with release 1.1's layers
+   * - R37
+     - The top's layout was timed only against the tile's model, whose arcs at ``bus_in_*`` and ``adv_ready_in`` give the tile's real input paths, so a crossing between two tiles could take more than the top's share wherever the receiving tile had room; on release 1.2's first build 444 of the 6,912 lane bus inputs were reached in more than the top's 45% and the lane bus check failed at one pin.
+     - serious
+     - The top's layout constraints hold each crossing to the top's share from pin to pin, 45% of the period on the lane bus and 35% on the advance flags, with the receiving model's checks on those inputs left out in the layout flow only; the specification derives why a crossing that keeps its share keeps the receiving tile's budget (section "Port budgets"). The shares are repaired from the clock tree on, because placing against them moved the decoder capture registers.
+     - ``make check-lane-bus``, ``check-advance-loop`` and ``check-flat-timing`` (``LEVEL=perak_txc``, both revisions) on the release build; run record "The top's shares between the tiles"
+   * - R38
+     - On the top's routed decoder inputs the hold repair left capture registers a few ps under its hold margin at the fast corner, round after round, though they had 42 to 59 ps of setup at the slow corner, and the closing check then stopped the stage.
+     - moderate
+     - Where the hold repair leaves a register below its margin, the routed hold session swaps it from SDFHx1 to SDFHx4 (RVT, same function and scan pins) and keeps the swap only where hold rises and setup keeps its margin (``flow/common/hold_flops.tcl``). Why the repair adds no cell there was not traced.
+     - the closing check of the top (``5_2_closing_*``) and the top's sign-off ``slack`` on the release build; run record "The top's shares between the tiles"

@@ -67,23 +67,23 @@ It does not compare the LEF abstracts or their blockages, so the release build's
 Hand-off figures
 ----------------
 
-All figures come from the release build of release 1.2 (run record "Release 1.2"), made by ``make -j2 signoff`` with the release bars from a clean clone at commit 093ad4f in an empty build folder.
+All figures come from the release build of release 1.2 (run record "Release 1.2"), made by ``make -j2 signoff`` with the release bars from a clean clone at commit f0e9f34 in an empty build folder.
 A figure in parentheses is the second revision's.
 
 ==================================  =====================================  ===========================================
 Figure                              Value                                  Run
 ==================================  =====================================  ===========================================
 Sign-off, tile and top              SIGNOFF PASS in both revisions         the four sign-off runs
-Flat timing, top with the tiles     setup +32.4 ps (+32.4 ps), hold        ``make check-flat-timing LEVEL=perak_txc``
+Flat timing, top with the tiles     setup +35.0 ps (+34.9 ps), hold        ``make check-flat-timing LEVEL=perak_txc``
                                     +7.1 ps (+7.1 ps)
-Advance-loop slack (flat, slow)     +54.7 ps (+54.7 ps)                    ``make check-advance-loop LEVEL=perak_txc``
+Advance-loop slack (flat, slow)     +80.8 ps (+80.8 ps)                    ``make check-advance-loop LEVEL=perak_txc``
 Gates and flops of the change       92 gates (8 x 11 + 4), no flop         ``make check-eco``
 Cells added / moved / resized       none at either level                   ``make check-eco``, ``frozen``
 Masks changed by the revision       tile M1 to M6, V1 to V5; top M1 to     ``frozen`` of the -eco runs
                                     M7, V1 to V6
 Placed cells, tile                  18,929, spares included                sign-off figure ``placed_cells``
-Placed cells, top's own             48,044, spares included                sign-off figure ``placed_cells``
-Placed cells, block                 199,476 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
+Placed cells, top's own             44,966, spares included                sign-off figure ``placed_cells``
+Placed cells, block                 196,398 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
 Cells after synthesis, block        124,633, tile 13,299 and top 18,241    ``make power-breakdown LEVEL=perak_txc``
 ==================================  =====================================  ===========================================
 
@@ -99,9 +99,9 @@ Part                         Count    Base                Second revision
 SRAMs (estimate)             32       315.5 mW            315.6 mW
 Tiles' logic                 8        61.2 mW             61.7 mW
 Tiles' clock network         8        13.2 mW             13.3 mW
-Top's own logic              1        38.7 mW             38.7 mW
+Top's own logic              1        38.8 mW             38.8 mW
 Top's own clock network      1        3.3 mW              3.3 mW
-Block (estimate)                      431.8 mW            432.5 mW
+Block (estimate)                      432.0 mW            432.7 mW
 ===========================  =======  ==================  ==================
 
 These come from ``make power-breakdown LEVEL=perak_txc`` (``REVISION=eco``) on the top's sign-off run.
@@ -115,14 +115,14 @@ The arrivals below run from the ``clk`` pin to the clock pin of every register o
 ===========  =======  ==========  ===================  ==================  =======
 Clock        Corner   Registers   Least insertion      Most insertion      Skew
 ===========  =======  ==========  ===================  ==================  =======
-``clk``      slow     33,007      431 ps               512 ps              81 ps
-``clk``      fast     33,007      247 ps               290 ps              43 ps
-``reg_clk``  slow     138         459 ps               499 ps              40 ps
-``reg_clk``  fast     138         257 ps               279 ps              21 ps
+``clk``      slow     33,007      436 ps               516 ps              81 ps
+``clk``      fast     33,007      249 ps               291 ps              42 ps
+``reg_clk``  slow     138         465 ps               509 ps              45 ps
+``reg_clk``  fast     138         262 ps               286 ps              24 ps
 ===========  =======  ==========  ===================  ==================  =======
 
-The 64 SRAM clock pins see 436 to 478 ps at the slow corner and 252 to 279 ps at the fast one.
-The skew includes the spread between early and late arrival at one pin (up to 31 ps), which the chip's own analysis takes back as reconvergence pessimism.
+The 64 SRAM clock pins see 440 to 478 ps at the slow corner and 254 to 279 ps at the fast one.
+The skew includes the spread between early and late arrival at one pin (up to 32 ps), which the chip's own analysis takes back as reconvergence pessimism.
 These come from ``make check-clock-insertion LEVEL=perak_txc``, which reads sign-off's extraction.
 
 Static drop
@@ -133,7 +133,7 @@ Part                               Drop                    Run
 =================================  ======================  =====================================
 Inside a tile, from its M6 pins    0.97% VDD, 0.87% VSS    sign-off of ``txc_tile`` (-eco alike)
 Top, from its M7 pins              1.38% VDD and VSS       sign-off of ``perak_txc`` (-eco alike)
-Top's own cells                    0.78% VDD, 0.71% VSS    ``make check-ir-top``
+Top's own cells                    0.98% VDD, 0.88% VSS    ``make check-ir-top``
 =================================  ======================  =====================================
 
 The block's drop counts from its M7 supply pins, 51 VDD and 50 VSS straps of 0.544 um that run over the whole die at a pitch of 10.668 um, each fed along its whole length in the analysis.

@@ -517,14 +517,14 @@ The mix covers every gate of the second revision (NAND2, NOR2, AOI22, AND4 and A
 Every input of a cluster is tied to its own TIELO and every output is left open.
 The cells are inserted after global placement, next to an anchor that the script finds by query, and are legalized with the rest of the design and kept from every later repair.
 
-The spares come to about 1% of each level's placed cells, 18,929 in the tile and 48,044 at the top in release 1.2.
+The spares come to about 1% of each level's placed cells, 18,929 in the tile and 44,966 at the top in release 1.2.
 
 ======  ========================================================  =========  =====
 Level   Clusters                                                  Cells      Share
 ======  ========================================================  =========  =====
 Tile    one at each buffer's write-valid flop (4 x 11), the flag  191        1.01%
         cluster (15), 12 on a regular grid (12 x 11)
-Top     one each at the read control, the register block and      473 gates  0.99%
+Top     one each at the read control, the register block and      473 gates  1.06%
         the decoder interface, 24 in the spine on a grid of 8 x   and 2
         3, 16 in the channels (two in each gap between tiles,     flops
         one in each edge channel), 43 x 11
@@ -616,27 +616,43 @@ A launch inside the same tile shares more of the clock tree with some capture re
 The check stops when a lane bus input has no path from ``clk`` in the tile alone, when the two netlists put different cells behind a pin, or when an arrival or a flat path is missing.
 The tile alone is timed in the same timer as sign-off, and it gives the tile's sign-off figures exactly (setup +11.562 ps at the slow corner, hold +8.372 ps at the fast corner, release 1.2).
 
-The release build of 1.2 gives these margins, each the worst over a tile's 864 lane bus pins and both edges (``make check-lane-bus LEVEL=perak_txc``).
+The top's layout holds the top's own shares between the tiles (``constraints/perak_txc.layout.sdc``).
+Every path from a tile's ``bus_out_*`` pin to a tile's ``bus_in_*`` pin may take at most 45% of the period, 423.5 ps, and every path from ``adv_ready_out`` to ``adv_ready_in`` at most 35%, 329.4 ps, pin to pin.
+In the layout flow alone the receiving model's setup and hold checks on those inputs are left out, so that each crossing ends at the pin and is not credited with the receiving tile's own slack.
+The shares are repaired from the clock tree on; the top is placed against the specification's constraints only, because placing against the lane bus share moved the decoder capture registers (run record "The top's shares between the tiles").
+Let w be a crossing, L the driving tile's late clock shift and E the receiving tile's early one (flat top against the tile alone, at the first cell behind ``clk``), and R the late and early clock arrivals of the tile's reference register in the tile alone.
+The driving tile's own output budget gives its ``bus_out`` pins at most R\ :sub:`early` + 0.25 x 941.2 - 28 ps in its own frame, so the setup margin of the check above is at least
+
+.. code-block:: text
+
+   (423.5 - w) + 28 + (R_late - R_early) - (L - E) + (b_alone - b_flat) + P
+
+where b is the first cell behind the pin in the tile alone and in the flat top.
+The derates put R\ :sub:`late` - R\ :sub:`early` at about a tenth of the tile's clock insertion (about 20 ps at the slow corner), and the top's tree gave L - E of 41.9 ps at most between two tiles in the release build (45.2 ps in release 1.2's first build), so a crossing that keeps its share keeps the budget while its first cell is no more than about 6 ps, plus the credit P, slower in the flat top than alone.
+The advance flags follow the same sum with their own shares (20%, 35% and 45%), and the flat advance loop is checked as well (``make check-advance-loop``).
+Hold needs no share of the top: every tile budget between two tiles is 0 ps for hold.
+
+The first release build of 1.2 (commit 093ad4f) had no constraint for the top's share and missed at one pin: ``u_tile_2/bus_in_data[555]``, launched in ``u_tile_5``, arrived 14.7 ps later than the tile's own constraints allow at the slow corner (29.5 ps without the 14.8 ps credit), while its flat path met setup by 40.0 ps.
+Its crossing took 484.5 ps, and 444 of the 6,912 lane bus inputs were reached in more than 423.5 ps (up to 502.5 ps, ``u_tile_7`` to ``u_tile_0``; the router's timer on the final layout's extraction, slow corner), because the top was timed only against the tile's model, whose arcs give the tile's real paths.
+
+The release build of 1.2 gives these margins, each the worst over a tile's 864 lane bus pins and both edges (``make check-lane-bus LEVEL=perak_txc``, release build; the second revision's worst figures, +64.9, +102.7, +290.5 and +56.6 ps, differ by 0.7 ps at most).
 
 ========  ============  ===========  ============  ===========
 Tile      Setup, slow   Hold, slow   Setup, fast   Hold, fast
 ========  ============  ===========  ============  ===========
-u_tile_0  +6.6 ps       +95.1 ps     +273.7 ps     +53.0 ps
-u_tile_1  +75.6 ps      +110.4 ps    +339.7 ps     +61.9 ps
-u_tile_2  -14.7 ps      +115.4 ps    +294.3 ps     +67.0 ps
-u_tile_3  +85.2 ps      +119.6 ps    +337.8 ps     +69.5 ps
-u_tile_4  +77.9 ps      +125.5 ps    +315.7 ps     +80.5 ps
-u_tile_5  +30.8 ps      +148.7 ps    +286.4 ps     +86.4 ps
-u_tile_6  +97.0 ps      +99.0 ps     +325.1 ps     +67.3 ps
-u_tile_7  +37.4 ps      +184.4 ps    +293.9 ps     +104.2 ps
+u_tile_0  +80.4 ps      +102.8 ps    +304.6 ps     +57.2 ps
+u_tile_1  +106.7 ps     +109.6 ps    +338.9 ps     +62.1 ps
+u_tile_2  +73.4 ps      +111.5 ps    +313.9 ps     +63.6 ps
+u_tile_3  +87.1 ps      +109.5 ps    +349.8 ps     +60.2 ps
+u_tile_4  +92.6 ps      +121.1 ps    +325.0 ps     +77.3 ps
+u_tile_5  +77.5 ps      +191.0 ps    +291.2 ps     +100.3 ps
+u_tile_6  +123.9 ps     +105.3 ps    +345.8 ps     +72.2 ps
+u_tile_7  +64.9 ps      +191.6 ps    +303.0 ps     +108.3 ps
 ========  ============  ===========  ============  ===========
 
-One pin misses: ``u_tile_2/bus_in_data[555]``, launched in ``u_tile_5`` and carried across the spine, arrives 14.7 ps later than the tile's own constraints allow at the slow corner (29.5 ps without the 14.8 ps credit), while its flat path to ``u_lane_select.sel_data[55]`` meets setup by 40.0 ps.
-The top takes more than its 45% on that pin, because its layout is timed against the tile's model, whose arcs give the tile's real paths, and nothing in the top's constraints holds its own share.
-On release 1.1's layouts the worst pin met the budget by 6.1 ps.
+The worst pin is ``u_tile_7/bus_in_data[151]``, +64.9 ps at the slow corner; on the first build ``u_tile_2/bus_in_data[555]`` missed by 14.7 ps and now meets the budget with +73.4 ps or more.
 
 The top is laid out and signed off against the tile's timing model, which is written from the tile's routed layout with its extracted wires (design review R31), so its arcs give what the tile's own timing gives (291.4 ps from ``clk`` to ``adv_ready_out[0]`` at no load, slow corner).
-The top's layout flow reads a file of its own constraints (``constraints/perak_txc.layout.sdc``), which holds none at present.
 Sign-off, the views and the flat checks read the specification's constraints only.
 
 Timing closure
@@ -644,7 +660,7 @@ Timing closure
 
 Both levels are closed on the final wires as sign-off extracts and times them: OpenROAD's extraction of the routed DEF with the kit's via resistance, one corner a session, the specification's constraints and 5% derates.
 The closing check asks at least 10 ps of setup and 5 ps of hold at every endpoint and corner, and the repair after routing aims 2 ps beyond both (12 ps and 7 ps) for the reroute that follows it.
-The closing check and sign-off agreed within 0.7 ps on the worst setup and hold of each level in the scratch builds of this release.
+The closing check and sign-off agreed within 0.7 ps on the worst setup and hold of each level in the scratch builds of release 1.2's first build; in the release build the top's closing check gave 13.9 ps of setup and 6.5 ps of hold and sign-off 14.9 and 6.5 ps.
 
 The decoder inputs bind both margins at the top.
 Each one is registered in the spine, about 100 um below its pin on the north edge, and its budget is counted from the reference register whose clock arrival is nearest the mean at the corner.
@@ -654,23 +670,25 @@ For a data path *P* from the pin to the capture register, with the capture regis
 * hold at the fast corner: *P* >= 8 + t\ :sub:`hold` + (1.05 *C* - 0.95 *R*)
 
 The derates take 10% of the clock insertion from the window at each corner, about 49 ps at the slow corner and 28 ps at the fast one, because the reference and the capture register share only the first levels of the tree.
-The window and the data paths of the 1,030 decoder inputs in the release build of 1.2 (``runs/decoder_window.tcl``):
+The window and the data paths of the 1,030 decoder inputs in the release build of 1.2 (``runs/decoder_window.tcl`` and ``runs/decoder_window.py`` on the final layout with the flow's final extraction, which is sign-off's):
 
 =========================  ===================  ===================
 Figure                     Slow corner, setup   Fast corner, hold
 =========================  ===================  ===================
-Mean clock arrival         489.3 ps             276.5 ps
-Port arrival               1,140.8 to 1,195.0   257.1 to 273.0 ps
-Required at the register   1,298.1 to 1,353.1   294.0 to 315.7 ps
-Window for *P*             at most 133.0 to     at least 27.1 to
-                           205.5 ps             55.4 ps
-Data path *P*              69.6 to 185.4 ps     37.9 to 92.7 ps
-Slack                      15.8 to 81.5 ps      6.1 to 44.9 ps
+Mean clock arrival         491.6 ps             277.9 ps
+Port arrival               1,141.8 to 1,195.5   258.2 to 274.0 ps
+Required at the register   1,304.1 to 1,361.4   294.4 to 317.9 ps
+Window for *P*             at most 136.6 to     at least 25.4 to
+                           214.2 ps             56.8 ps
+Data path *P*              69.9 to 184.4 ps     37.2 to 89.8 ps
+Slack                      14.6 to 84.3 ps      6.6 to 44.3 ps
 =========================  ===================  ===================
 
 A decoder path is 1.5 to 2.4 times slower at the slow corner than at the fast one (2.1 on average), so a hold cell that adds *d* at the fast corner takes about 2.1 *d* of setup.
-Even a path with both corners' narrowest windows and the steepest ratio keeps both margins while 32 ps <= *P*\ :sub:`fast` and 2.4 *P*\ :sub:`fast` <= 123 ps, a range of 19 ps at the fast corner, several hold cells wide, so both margins fit at every decoder input.
+Both bounds of an input's window move with its capture register's clock arrival, so the two corners' narrowest bounds belong to different inputs and are not combined.
+Per input, the release build's narrowest window, by the sum of the two slacks, is that of ``dec_msg_data0[112]``: 21.0 ps of setup at the slow corner and 15.7 ps of hold at the fast one.
 Setup is therefore repaired at the slow corner alone and hold with both corners loaded, so that a hold cell goes in only where the slow corner keeps its 12 ps.
+Where the hold repair leaves a register below its 7 ps hold margin, the routed hold session swaps it from SDFHx1 to SDFHx4 (RVT), which gave decoder capture registers about 5 ps of hold for 1.5 to 2.3 ps of setup, and keeps the swap only where hold rises and setup keeps its margin (``flow/common/hold_flops.tcl``; design review R38).
 Repaired one corner a session, the two repairs took 9 to 12 ps from each other's ends in turn.
 
 Power

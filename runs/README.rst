@@ -390,6 +390,42 @@ Each run is made by the make target named in its row, and a figure in parenthese
      - 63,013
      - 55%
 
+   * - t14
+     - top
+     - ``finish-top`` (scratch; lane bus share from the placement on)
+     - closing check, round 4, stopped
+     - 11.8
+     -
+     - 1.7
+     -
+     -
+     -
+     -
+
+   * - t15
+     - top
+     - ``finish-top`` (scratch; lane bus share from the clock tree on, hold flop swap)
+     - final
+     - 12.6
+     - 0
+     - 7.1
+     -
+     - 0
+     -
+     -
+
+   * - t15
+     - top
+     - ``finish-top signoff-layouts`` (scratch; lane bus and advance flag shares)
+     - final, both revisions
+     - 13.9
+     - 0
+     - 6.5
+     -
+     - 0
+     - 62,898
+     - 54%
+
 Buffers, inverters and hold cells by stage
 ------------------------------------------
 
@@ -407,9 +443,12 @@ Build    Level  Stage            Buffers  Inverters  Hold cells  Placed
 1.1      top    clock tree       15,202   13,752     3,515       42,167
 1.1      top    global route     20,068   14,061     6,657       47,413
 1.1      top    final            21,721   14,061     8,310       49,066
+1.2 a    top    placement        14,596   13,431     0           41,229
+1.2 a    top    clock tree       16,050   13,254     3,878       42,498
+1.2 a    top    final            20,654   14,190     6,012       48,044
 1.2      top    placement        14,596   13,431     0           41,229
-1.2      top    clock tree       16,050   13,254     3,878       42,498
-1.2      top    final            20,654   14,190     6,012       48,044
+1.2      top    clock tree       14,726   14,008     3,685       41,931
+1.2      top    final            17,760   13,943     6,174       44,966
 1.1      tile   placement        1,799    2,782      2           16,288
 1.1      tile   clock tree       3,914    2,772      1,942       18,391
 1.1      tile   global route     4,186    2,783      2,214       18,674
@@ -420,4 +459,5 @@ Build    Level  Stage            Buffers  Inverters  Hold cells  Placed
 =======  =====  ===============  =======  =========  ==========  ======
 
 "1.1 a" is release 1.1's first build (commit d5d067d) and "1.1" its release build (70792d3); the tile was the same in both.
-Release 1.2's figures are those of the release build (the stage reports of place, clock tree and final; global route has no report of its own).
+"1.2 a" is release 1.2's first build (093ad4f) and "1.2" its release build (f0e9f34); the tile and the top's placement were the same in both, and the release build's top holds its shares between the tiles from the clock tree on (run record "The top's shares between the tiles").
+Release 1.2's figures are those of the release builds (the stage reports of place, clock tree and final; global route has no report of its own).

@@ -1,7 +1,63 @@
 Release 1.2
 ===========
 
-Release 1.2 was built from a clean clone of main at commit 093ad4f in an empty build folder (``/var/cache/perak_txc/release13``) by::
+Release build
+-------------
+
+Release 1.2 was built from a clean clone of main at commit f0e9f34 in an empty build folder (``/var/cache/perak_txc/release14``) by::
+
+   make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS="-j 8 --release"
+
+It started at 09:31; the layouts and views of both levels and both revisions were done by 09:53, the four sign-off runs had ended by 11:09, and the project's checks followed in the same make call.
+Its four final DEFs are the same files by md5 as those of scratch build t15 (top, both revisions) and of the first build (tile, both revisions), and the top's rows of ``runs/signoff.csv`` were recorded from t15 before it (commit f0e9f34).
+
+.. code-block:: text
+
+   SIGNOFF PASS txc_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS txc_tile-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS perak_txc-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS perak_txc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+==================  ========  =========  ===============  ========  =======  ========  ==============
+Run                 Setup     Hold       Drop VDD / VSS   Power     Placed   Synth.    Cell area
+                                                                    cells    cells
+==================  ========  =========  ===============  ========  =======  ========  ==============
+``txc_tile``        +11.6 ps  +8.4 ps    0.97% / 0.87%    48.74 mW  18,929   13,299    2,632.0 um2
+``txc_tile-eco``    +11.6 ps  +8.4 ps    0.97% / 0.87%    48.83 mW  18,929   13,297    2,632.0 um2
+``perak_txc``       +14.9 ps  +6.5 ps    1.38% / 1.38%    432.0 mW  44,966   18,241    6,333.0 um2
+``perak_txc-eco``   +14.0 ps  +6.5 ps    1.38% / 1.38%    432.7 mW  44,966   18,312    6,333.0 um2
+==================  ========  =========  ===============  ========  =======  ========  ==============
+
+Against the first build, the top holds its own shares of the lane bus (45%) and of the advance flags (35%) from pin to pin in its layout from the clock tree on, its routed hold sessions read the specification's constraints only, and three decoder capture registers that the hold repair left below its 7 ps margin took SDFHx4 (``u_decoder_if.msg_data[83]``, ``[325]`` and ``[113]``: hold 5.7, 6.1 and 4.4 ps to 11.6, 11.7 and 8.4 ps; setup 41.6, 49.2 and 49.7 ps to 39.8, 46.9 and 47.6 ps, router's timer); the tile is the same (run record "The top's shares between the tiles").
+The top has 3,078 placed cells fewer (2,894 buffers fewer and 162 hold cells more), and its setup margin is 0.9 ps smaller and its hold margin 0.7 ps larger at sign-off.
+
+The project's checks on the release build (``make signoff``'s check stage, with sign-off's parasitics):
+
+.. code-block:: text
+
+   FLAT TIMING PASS at txc_tile: worst setup 11.6 ps (func slow), worst hold 8.4 ps (func fast)
+   FLAT TIMING PASS at perak_txc: worst setup 35.0 ps (func slow), worst hold 7.1 ps (func fast)
+   ADVANCE LOOP PASS: worst setup slack 80.8 ps at perak_txc (func slow), u_tile_5/adv_ready_out[1]$_DFF_P_ to u_tile_2/g_buffer[0].u_deskew_buffer.u_read_word_gate.u_icg/ENA
+   SCAN SHIFT PASS: 40 chains of 763 to 1091 flops at perak_txc, 236 clock gates held disabled
+   TARGETS PASS at perak_txc: SLVT share, channel width, pin edges met, clock reported
+   VDD: 6.85 mV (0.98%) at load_slew25280 (339.0120, 67.2300)
+   VSS: 6.16 mV (0.88%) at FILLER_245_6252 (338.7420, 67.5000)
+   IR TOP CELLS PASS: worst drop at the top's own cells against 2.0% of 0.7 V
+   chip: 92 gates (8 x 11 + 4), budget 100; 0 flops (8 x 0 + 0), budget 4
+   ECO BUDGET PASS
+   POWER BREAKDOWN PASS: perak_txc 432.02 mW, parts within 0.5%
+   LANE BUS PASS: setup margin 64.9 ps at u_tile_7/bus_in_data[151], hold margin 102.8 ps at u_tile_0/bus_in_data[13] (perak_txc func slow)
+   LANE BUS PASS: setup margin 291.2 ps at u_tile_5/bus_in_data[291], hold margin 57.2 ps at u_tile_0/bus_in_data[13] (perak_txc func fast)
+
+The second revision gives the same verdicts: flat +34.9 / +7.1 ps, advance loop +80.8 ps, lane bus +64.9 ps (slow) and +56.6 ps hold (fast), own-cell drop 0.98% / 0.88%, power 432.72 mW; the tile's flat timing is +11.6 / +8.4 ps (second revision +12.2 / +8.5 ps), and the clock insertion checks pass at both corners in both revisions.
+``make floorplan-final``, run on the same build afterwards from commit a229cf3 (its scan chain trace follows clock inverters too, see below), passes: 191 spares in 17 clusters in the tile, 473 in 43 clusters and 2 spare flops at the top, scan chains 32 to 39 of 1,090 or 1,091 flops.
+Run from the release commit, the same check had stopped chain 32 at ``u_decoder_if.dec_lane_data0[273]``, whose scan hop the top's repair had buffered with a ``CKINVDCx16`` that the check did not take for an inverter (on scratch build t15, the same layout); the scan shift check, which simulates the chains through the cells, passed on it.
+``make check-scan-shift`` and the other checks above ran in the release's own make call, which ended at 11:18 with no failed step in its log (its exit status was not kept).
+
+First build
+-----------
+
+The first build of release 1.2 was made from a clean clone of main at commit 093ad4f in an empty build folder (``/var/cache/perak_txc/release13``) by::
 
    make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS="-j 8 --release"
 
@@ -30,7 +86,7 @@ The top's worst setup path is ``dec_msg_data0[215]`` into the decoder interface'
 Against release 1.1 the top's setup margin is 13.2 ps larger and its hold margin 0.5 ps smaller, the tile's setup margin 5.4 ps larger and its hold margin 8.3 ps smaller; all four are above the release's aim of 10 ps setup and 5 ps hold.
 
 Flow timing against sign-off
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1's top met the routed repair's 12 ps setup margin in the flow and gave +2.6 ps at sign-off.
 Three causes were found, in this order of size.
@@ -71,7 +127,7 @@ The router's timer takes another register as the port budgets' reference (``u_la
 At the top the two timers agreed within 0.2 ps on all 80 endpoints of the tables.
 
 Repair sessions
----------------
+~~~~~~~~~~~~~~~
 
 Three schemes of the repair after routing were tried on scratch builds with the new extraction, each judged by the closing check.
 
@@ -92,7 +148,7 @@ Hold repair with both corners loaded keeps the slow corner's setup above the 12 
 In r13a the first fast-corner session's hold cells left the slow corner's worst setup at 0.4 ps for the next slow session, and after that session's setup repair the fast corner's worst hold was -2.6 ps.
 
 Cells by stage
---------------
+~~~~~~~~~~~~~~
 
 The stage reports now count buffers, inverters and hold cells by the step that inserted them (``flow/common/cell_counts.tcl``).
 The top's 2,146 extra cells of release 1.1 against its first build (806 buffers and 1,344 inverters) were traced on both builds' databases of every stage:
@@ -129,7 +185,7 @@ Against release 1.1, the top has 1,022 cells fewer, 2,298 of them hold cells: th
 The tile has one cell more.
 
 Port windows
-------------
+~~~~~~~~~~~~
 
 The specification derives the decoder inputs' window at both corners (section "Timing closure").
 The decoder paths are 1.5 to 2.4 times slower at the slow corner than at the fast one, and the narrowest windows still leave 19 ps at the fast corner for both margins, so the repair with both corners loaded gives both.
@@ -148,18 +204,18 @@ On this release's layouts it fails at one pin of 6,912:
 
 The bit is launched in ``u_tile_5`` and crosses the spine to ``u_tile_2``, and the flat path meets setup by 40.0 ps, so the block works, but the top takes more than its share of the period on that pin.
 The top's layout is timed against the tile's model, whose setup arcs at the lane bus inputs give the tile's real paths, not its budget, and the top's constraints hold nothing of their own for its share, so nothing in the flow keeps the top inside it.
-Giving the top's layout that share as a constraint was not tried for this release, and the item stays open.
+Giving the top's layout that share as a constraint was not tried for the first build; it was tried afterwards and is in the release build (run record "The top's shares between the tiles").
 
 Second revision
----------------
+~~~~~~~~~~~~~~~
 
 The edit that keeps the touched nets' wires and routes only the new connections on M1 to M4 is recorded in the run record "Second revision held above M4".
 It held every layer from V4 up at both levels on release 1.1's layouts (frozen checks of both -eco sign-off runs passed, 7 masks a level against 11 and 13), and left three M2 spacing violations at this release's top, so this release keeps release 1.1's edit, which changes M1 to M6 and V1 to V5 in the tile and M1 to M7 and V1 to V6 at the top.
 
 What failed or went unchecked
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The lane bus check fails at one pin (section "Port windows"), so not every project check passes.
+* The lane bus check failed at one pin (section "Port windows"), so not every project check passed; the release build mends this.
 * The second revision still changes every layer that each level routes on (section "Second revision").
 * The closing check times with the layout tool's timer, which differs from sign-off's on the tile's port paths with much slack (section "Flow timing against sign-off").
 * The decoder interface's capture registers are not placed from the derived window.
