@@ -30,6 +30,7 @@ Run                 Setup     Hold       Drop VDD / VSS   Power     Placed   Syn
 
 Against the first build, the top holds its own shares of the lane bus (45%) and of the advance flags (35%) from pin to pin in its layout from the clock tree on, its routed hold sessions read the specification's constraints only, and three decoder capture registers that the hold repair left below its 7 ps margin took SDFHx4 (``u_decoder_if.msg_data[83]``, ``[325]`` and ``[113]``: hold 5.7, 6.1 and 4.4 ps to 11.6, 11.7 and 8.4 ps; setup 41.6, 49.2 and 49.7 ps to 39.8, 46.9 and 47.6 ps, router's timer); the tile is the same (run record "The top's shares between the tiles").
 The top has 3,078 placed cells fewer (2,894 buffers fewer and 162 hold cells more), and its setup margin is 0.9 ps smaller and its hold margin 0.7 ps larger at sign-off.
+The tables of the 20 worst endpoints of each level and corner for this build are in ``runs/release_1_2_endpoints.rst`` (``make endpoint-tables`` on it). At the top's slow corner the closing check read 0.9 to 1.3 ps below sign-off on all 40 ends of the tables, where the first build's two agreed within 0.2 ps, and at the fast corner within 0.3 ps; the cause was not traced. The tile's tables are the first build's.
 
 The project's checks on the release build (``make signoff``'s check stage, with sign-off's parasitics):
 
