@@ -628,7 +628,7 @@ The driving tile's own output budget gives its ``bus_out`` pins at most R\ :sub:
    (423.5 - w) + 28 + (R_late - R_early) - (L - E) + (b_alone - b_flat) + P
 
 where b is the first cell behind the pin in the tile alone and in the flat top.
-The derates put R\ :sub:`late` - R\ :sub:`early` at about a tenth of the tile's clock insertion (about 20 ps at the slow corner), and the top's tree gave L - E of 41.9 ps at most between two tiles in the release build (45.2 ps in release 1.2's first build), so a crossing that keeps its share keeps the budget while its first cell is no more than about 6 ps, plus the credit P, slower in the flat top than alone.
+The derates put R\ :sub:`late` - R\ :sub:`early` at a tenth of the reference register's clock insertion in the tile (an estimate of about 20 ps at the slow corner, for about 200 ps of insertion), and the top's tree gave L - E of 41.9 ps at most between two tiles in the release build (45.2 ps in release 1.2's first build), so a crossing that keeps its share keeps the budget while its first cell is no more than about 6 ps, plus the credit P, slower in the flat top than alone.
 The advance flags follow the same sum with their own shares (20%, 35% and 45%), and the flat advance loop is checked as well (``make check-advance-loop``).
 Hold needs no share of the top: every tile budget between two tiles is 0 ps for hold.
 
