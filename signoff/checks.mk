@@ -5,7 +5,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 SIGNOFF_DIR ?= $(BUILD)/signoff
 CHECK_OUT = $(CHECKS_DIR)/$(LEVEL)$(revision_suffix)
 
-.PHONY: checks check-flat-timing check-clock-insertion check-advance-loop check-lane-bus check-scan-shift check-targets check-ir-top check-eco power-breakdown
+.PHONY: checks check-flat-timing check-clock-insertion check-advance-loop check-lane-bus check-scan-shift check-targets check-ir-top check-eco power-breakdown power-table
 
 checks: check-flat-timing check-advance-loop check-scan-shift check-targets
 
@@ -165,3 +165,17 @@ power-breakdown:
 	  > $(CHECK_OUT)/power_breakdown.txt || status=$$?; \
 	cat $(CHECK_OUT)/power_breakdown.txt; \
 	exit $$status
+
+# power of the block by level, unit, cell class and kind, with hold and repair cells by path and the
+# toggle rate of the wide buses, from the sign-off power runs of both levels
+POWER_TABLE_BUSES := "lane bus=perak_txc:u_tile_*.bus_out_data*" "decoder lanes=perak_txc:dec_lane_data*" \
+  "decoder messages=perak_txc:dec_msg_data*" "mapper=perak_txc:map_data*"
+
+power-table:
+	mkdir -p $(CHECKS_DIR)/perak_txc$(revision_suffix)
+	python3 runs/power_table.py --level txc_tile=$(SIGNOFF_DIR)/txc_tile$(revision_suffix)*8 \
+	  --level perak_txc=$(SIGNOFF_DIR)/perak_txc$(revision_suffix) \
+	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(BUILD)/txc_tile/$(if $(filter base,$(REVISION)),views,eco_views)/txc_tile.lef \
+	  --sram-mw $(SRAM_MW) --clock-mhz 1062.5 $(addprefix --bus ,$(POWER_TABLE_BUSES)) \
+	  > $(CHECKS_DIR)/perak_txc$(revision_suffix)/power_table.txt
+	cat $(CHECKS_DIR)/perak_txc$(revision_suffix)/power_table.txt
