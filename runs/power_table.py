@@ -277,6 +277,7 @@ def main():
 
     lef_outputs = read_lef_outputs(arguments.lef)
     grand = {}
+    block_class = {}
     activities = {}
     for entry in arguments.level:
         name, _, run = entry.partition("=")
@@ -311,6 +312,9 @@ def main():
                 add(by_unit, owner, values)
                 add(by_unit_class, f"{owner}: {klass}", values)
         show(f"{name}: by cell class, mW of one copy", by_class, 1.0)
+        for klass, values in by_class.items():
+            add(block_class, klass, [value * copies for value in values[:4]])
+            block_class[klass][-1] += values[-1] * copies - 1
         show(f"{name}: by unit, logic and clock, mW of one copy", by_unit, 1.0)
         show(f"{name}: by unit and class above 0.2 mW", {k: v for k, v in by_unit_class.items() if v[3] >= 0.2}, 1.0)
 
@@ -319,6 +323,8 @@ def main():
             for (start, end), count in sorted(paths[klass].items(), key=lambda item: -path_power[klass][item[0]])[:15]:
                 print(f"{count:6d} {path_power[klass][(start, end)]:8.3f} mW  {start} -> {end}")
             print(f"{sum(paths[klass].values()):6d} {sum(path_power[klass].values()):8.3f} mW  all")
+
+    show("== block by cell class, mW (copies counted)", block_class, 1.0)
 
     print("\n== levels, mW at the top (copies counted)")
     for key, values in grand.items():

@@ -168,14 +168,16 @@ power-breakdown:
 
 # power of the block by level, unit, cell class and kind, with hold and repair cells by path and the
 # toggle rate of the wide buses, from the sign-off power runs of both levels
-POWER_TABLE_BUSES := "lane bus=perak_txc:u_tile_*.bus_out_data*" "decoder lanes=perak_txc:dec_lane_data*" \
-  "decoder messages=perak_txc:dec_msg_data*" "mapper=perak_txc:map_data*"
+POWER_TABLE_BUSES := lane_bus=perak_txc:u_tile_*.bus_out_data* decoder_lanes=perak_txc:dec_lane_data* \
+  decoder_messages=perak_txc:dec_msg_data* mapper=perak_txc:map_data*
 
 power-table:
 	mkdir -p $(CHECKS_DIR)/perak_txc$(revision_suffix)
+	@status=0; \
 	python3 runs/power_table.py --level txc_tile=$(SIGNOFF_DIR)/txc_tile$(revision_suffix)*8 \
 	  --level perak_txc=$(SIGNOFF_DIR)/perak_txc$(revision_suffix) \
 	  --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(BUILD)/txc_tile/$(if $(filter base,$(REVISION)),views,eco_views)/txc_tile.lef \
-	  --sram-mw $(SRAM_MW) --clock-mhz 1062.5 $(addprefix --bus ,$(POWER_TABLE_BUSES)) \
-	  > $(CHECKS_DIR)/perak_txc$(revision_suffix)/power_table.txt
-	cat $(CHECKS_DIR)/perak_txc$(revision_suffix)/power_table.txt
+	  --sram-mw $(SRAM_MW) --clock-mhz 1062.5 $(foreach bus,$(POWER_TABLE_BUSES),--bus '$(bus)') \
+	  > $(CHECKS_DIR)/perak_txc$(revision_suffix)/power_table.txt || status=$$?; \
+	cat $(CHECKS_DIR)/perak_txc$(revision_suffix)/power_table.txt; \
+	exit $$status
