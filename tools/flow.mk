@@ -6,7 +6,7 @@ EQCHECK ?= eqcheck
 NUM_CORES ?= 4
 SEARCH_OFFSETS ?=
 
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL*
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* CKINVDC*
 RTL_FILES ?= rtl/txc_pkg.sv $(sort $(filter-out rtl/txc_pkg.sv,$(wildcard rtl/*.sv rtl/sram/*.sv)))
 
 .PHONY: synth-tile synth-top floorplan-tile place-tile cts-tile route-tile finish-tile views-tile \

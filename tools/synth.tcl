@@ -22,9 +22,9 @@ foreach vt {L R} {
 }
 read_lef $platform/lef/fakeregfile_128x64.lef
 
-# cells left to the layout or without a scan twin
+# cells left to the layout or without a scan twin, and clock inverters kept off data paths
 # DFFHQx4 is the only rising flop with a true output, and SDFH has QN alone.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG* CKINVDC*}
 
 # registers as written
 # Registers keep their names, their polarity and their twins, so that the layout's netlist pairs with the RTL.
