@@ -169,7 +169,9 @@ proc chain_loads {net} {
 set chained {}
 set lengths {}
 foreach index [dict get $target chains] {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set bterm [$block findBTerm "scan_in\[$index\]"]
+  if {$bterm eq "NULL"} { fail "no port scan_in\[$index\]"; continue }
+  set net [$bterm getNet]
   set length 0
   unset -nocomplain port
   set last ""
@@ -263,6 +265,44 @@ dict for {cluster pattern} [dict get $target anchors] {
   set distance [um [expr {round(abs($anchor_x - $x) + abs($anchor_y - $y))}]]
   puts [format "spare cluster %s: %.1f um from its registers" $cluster $distance]
   if {$distance > 2 * $spare_radius} { fail [format "spare cluster %s lies %.1f um from its registers" $cluster $distance] }
+}
+
+# Spare flops stay on an ungated clk leaf, because a metal-only edit cannot move a clock pin. The clock is
+# followed up from each spare flop through buffers and inverters; a clock gate on the way fails.
+proc clock_source {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|CKINV)} $master]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return [clock_source [$input getNet]] }
+      }
+    }
+    return [list gate [$inst getName] $master]
+  }
+  if {[llength [$net getBTerms]]} { return [list port [[lindex [$net getBTerms] 0] getName]] }
+  return [list none]
+}
+foreach inst [$block getInsts] {
+  if {![string match spare_*_flop [$inst getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { fail "spare flop [$inst getName] has no clock"; continue }
+  set source [clock_source [$clock getNet]]
+  puts "spare flop [$inst getName]: leaf [[$clock getNet] getName], clock from [lrange $source 0 1]"
+  if {[lindex $source 0] ne "port" || [lindex $source 1] ne "clk"} {
+    fail "spare flop [$inst getName] is clocked from [lrange $source 1 end], not straight from clk"
+  }
+}
+
+# Clock inverters stay off data paths: the flow keeps them out of synthesis and repair, and none is
+# in the clock tree.
+set clock_inverters [lmap inst [$block getInsts] {
+  expr {[string match CKINVDC* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
+}]
+puts "clock inverters [llength $clock_inverters]"
+if {[llength $clock_inverters]} {
+  fail "[llength $clock_inverters] clock inverters (CKINVDC) on data paths, such as [lindex $clock_inverters 0]"
 }
 
 foreach failure $failures { puts "FAIL $failure" }
