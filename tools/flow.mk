@@ -118,7 +118,7 @@ PLACE_FLOW := flow/common/place_repair.tcl
 # constraints restarts none of the other's stages.
 TILE_CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
 TOP_CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TOP_LAYOUT_SDC)
-TILE_GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TILE_LAYOUT_SDC)
+TILE_GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TILE_LAYOUT_SDC) flow/common/power_recovery.tcl
 TOP_GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TOP_LAYOUT_SDC) flow/perak_txc/pre_global_route.tcl
 CLOSING_FLOW := flow/common/routed_repair.tcl flow/common/hold_flops.tcl flow/common/closing.tcl flow/common/extract_routed.tcl
 ROUTE_FLOW := flow/common/post_route.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(CLOSING_FLOW)
