@@ -56,7 +56,10 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/constraints.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN = 20
+# Hold is padded to 8 ps after the tree, 3 ps over the closing check's margin. At 20 ps the repair placed
+# 2,478 hold cells (0.47 mW), 8 ps placed 1,896 and the routed tile still held 12.9 ps.
+export HOLD_SLACK_MARGIN = 8
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/power_recovery.tcl
 
 # routing, and the closing check on wires extracted as sign-off extracts them
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/post_route.tcl
