@@ -5,6 +5,7 @@ module txc_lane_lock
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   input  logic [WORD_BITS-1:0]   gb_data,
   input  logic                   gb_valid,
@@ -92,6 +93,8 @@ module txc_lane_lock
   logic [7:0] candidate_addend;
   logic [2:0] errors;
   logic       check_pass;
+  logic       um_ready;
+  logic       lookup_done;
 
   // predicted marker, counted in bits from the start of the oldest word
   logic [DISTANCE_BITS-1:0] marker_distance;
@@ -235,6 +238,8 @@ module txc_lane_lock
   logic                compare_valid;
   logic [4:0]          compare_shift;
   logic                compare_marker;
+  logic                compare_load;
+  logic                compare_clk;
 
   for (genvar offset = 0; offset < SEARCH_OFFSETS; offset++) begin : g_offset
     for (genvar cm_byte = 0; cm_byte < CM_BYTES; cm_byte++) begin : g_byte
@@ -242,7 +247,20 @@ module txc_lane_lock
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The matches are read for a candidate only while tracking is 0 two edges later, and for the check
+  // at the predicted marker. Tracking falls only after a reset or a lookup, so the compare registers
+  // load while hunting, at the marker word and in the two cycles before an evaluation. The reset term
+  // keeps compare_shift in range from the second edge of a reset.
+  assign compare_load = !rst_n || window_new && (!tracking || marker_age[0] || um_ready || lookup_done);
+
+  txc_clock_gate u_compare_gate (
+    .clk       (clk),
+    .enable    (compare_load),
+    .test_mode (test_mode),
+    .gated_clk (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
     partial_q <= partial;
     compare_shift <= shift;
   end
@@ -260,15 +278,29 @@ module txc_lane_lock
   // unique bytes, taken from the view two and three words after the marker word
   logic [23:0] um_low;
   logic [23:0] um_high;
-  logic        um_ready;
+  logic        um_low_clk;
+  logic        um_high_clk;
 
-  always_ff @(posedge clk) begin
-    if (window_new && marker_age[2]) begin
-      um_low <= view[UM_LOW_BIT-VIEW_LOW+:24];
-    end
-    if (window_new && marker_age[3]) begin
-      um_high <= view[UM_HIGH_BIT-VIEW_LOW+:24];
-    end
+  txc_clock_gate u_um_low_gate (
+    .clk       (clk),
+    .enable    (window_new && marker_age[2]),
+    .test_mode (test_mode),
+    .gated_clk (um_low_clk)
+  );
+
+  always_ff @(posedge um_low_clk) begin
+    um_low <= view[UM_LOW_BIT-VIEW_LOW+:24];
+  end
+
+  txc_clock_gate u_um_high_gate (
+    .clk       (clk),
+    .enable    (window_new && marker_age[3]),
+    .test_mode (test_mode),
+    .gated_clk (um_high_clk)
+  );
+
+  always_ff @(posedge um_high_clk) begin
+    um_high <= view[UM_HIGH_BIT-VIEW_LOW+:24];
   end
 
   always_ff @(posedge clk) begin
@@ -328,7 +360,6 @@ module txc_lane_lock
   // lane number
   logic [LANES-1:0] lane_hit;
   logic [4:0]       lane_number;
-  logic             lookup_done;
   logic             lookup_found;
   logic [4:0]       lookup_number;
 

@@ -107,6 +107,7 @@ module txc_tile
     txc_lane_lock #(.SEARCH_OFFSETS(SEARCH_OFFSETS)) u_lane_lock (
       .clk              (clk),
       .rst_n            (core_rst_n),
+      .test_mode        (test_mode),
       .gb_data          (gb_data[WORD_BITS*lane+:WORD_BITS]),
       .gb_valid         (gb_valid[lane]),
       .period_less_word (period_less_word),
