@@ -281,6 +281,7 @@ module txc_lane_lock
   logic        um_low_clk;
   logic        um_high_clk;
 
+  // The gates pass every edge in test mode, so the loads keep their own conditions as well.
   txc_clock_gate u_um_low_gate (
     .clk       (clk),
     .enable    (window_new && marker_age[2]),
@@ -289,7 +290,9 @@ module txc_lane_lock
   );
 
   always_ff @(posedge um_low_clk) begin
-    um_low <= view[UM_LOW_BIT-VIEW_LOW+:24];
+    if (window_new && marker_age[2]) begin
+      um_low <= view[UM_LOW_BIT-VIEW_LOW+:24];
+    end
   end
 
   txc_clock_gate u_um_high_gate (
@@ -300,7 +303,9 @@ module txc_lane_lock
   );
 
   always_ff @(posedge um_high_clk) begin
-    um_high <= view[UM_HIGH_BIT-VIEW_LOW+:24];
+    if (window_new && marker_age[3]) begin
+      um_high <= view[UM_HIGH_BIT-VIEW_LOW+:24];
+    end
   end
 
   always_ff @(posedge clk) begin
