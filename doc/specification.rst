@@ -145,6 +145,9 @@ From then on, a down-counter of the bits to the next marker predicts every marke
 A check that fails, a marker without a lane number, or a marker whose lane number differs from the locked one, is a marker error.
 ``LOSS_COUNT`` consecutive marker errors drop the lock, and the lane hunts again.
 A locked lane loses its lock in no other way.
+The compare registers load only in cycles whose matches can be read: while the lane hunts, in the cycle of the predicted marker word, and in the two cycles before a lookup is evaluated, because tracking can end only after one.
+The unique-byte registers load once a marker period.
+Both are clocked through gates, so the compare registers of a tracking lane are clocked in three cycles a period.
 A change of ``MARKER_PERIOD`` restarts the search on the lane's next valid word.
 The lock itself works down to periods of about 150 bits, so the lower limit of ``MARKER_PERIOD`` is set by the skew window rule below.
 
@@ -464,7 +467,8 @@ Each tile has four scan chains, and the top eight of its own, so that the top ha
 
 Every clock gate is a kit ICG cell instantiated through ``txc_clock_gate`` with its test enable on ``test_mode``.
 Synthesis infers none (review finding R4), because an inferred gate would have no test enable and would stop its registers in ``shift``.
-The gates stand at each lane's pack, write, prefetch, read-pointer and read-data registers, at the decoder, merge and output registers of the top, and at the register clock.
+The gates stand at each lock's compare and unique-byte registers, at each lane's pack, write, prefetch, read-pointer and read-data registers, at the decoder, merge and output registers of the top, and at the register clock.
+A gated register with a load condition keeps that condition in its data path as well, because its gate passes every edge in test mode.
 The scan flops of ASAP7 invert from scan input to output, so a chain inverts its data at every stage.
 
 Physical design
