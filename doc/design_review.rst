@@ -250,5 +250,35 @@ A reading of the released layouts and their records raised nine more cases, R17 
    * - R38
      - On the top's routed decoder inputs the hold repair left capture registers a few ps under its hold margin at the fast corner, round after round, though they had 42 to 59 ps of setup at the slow corner, and the closing check then stopped the stage.
      - moderate
-     - Where the hold repair leaves a register below its margin, the routed hold session swaps it from SDFHx1 to SDFHx4 (RVT, same function and scan pins) and keeps the swap only where hold rises and setup keeps its margin (``flow/common/hold_flops.tcl``). Why the repair adds no cell there was not traced.
+     - Where the hold repair leaves a register below its margin, the routed hold session swaps it from SDFHx1 to SDFHx4 (RVT, same function and scan pins) and keeps the swap only where hold rises and setup keeps its margin (``flow/common/hold_flops.tcl``). The hold repair's only move there is a buffer, and the smallest one that the flow allows (BUFx2) takes 26.4 ps of setup at the slow corner for 12.0 ps of hold at the fast one (``runs/hold_buffer_probe.tcl`` on ``u_decoder_if.msg_data[83]`` of release 1.2's layout). With 29.6 ps of setup above the 12 ps margin and the repair's own allowance for the new wire, no buffer fits, while the larger flop gives 4.5 ps of hold for 0.1 ps of setup. That is the written reason for the swap.
      - the closing check of the top (``5_2_closing_*``) and the top's sign-off ``slack`` on the release build; run record "The top's shares between the tiles"
+   * - S5
+     - Release 1.3 builds the clock tree again and gates leaves with low coverage. A spare scan flop on a leaf beside the read control or the register block could end up behind a new gate (or on ``reg_clk``), where a later edit that uses it as a one-cycle pulse holds 0 while the gate is closed, and a metal-only edit cannot move a clock pin.
+     - moderate
+     - The two spare scan flops stay on an ungated ``clk`` leaf, named in the specification (section "Spare cells"). No new gate touches them.
+     - the floorplan check (``make floorplan-final``: each spare flop's leaf, and a failure for a gate on its clock), seen to fail on ``tests/cases/floorplan_gated_spare.def``; scan shift simulation of the new base
+   * - S6
+     - At five search offsets each lane's window steps through five offset groups, one a marker period. A counter that stopped at lock and resumed at lock loss would move relock and deskew by up to four marker periods against release 1.2, and the sign-off bench, built at 25 offsets, would still pass. Gating output slot registers while a slot's valid is low changes port bits that the bench ignores.
+     - serious
+     - State kept for later keeps running, and only datapaths stop. The interface specification states where a port value is undefined. The release 1.2 and 1.3 RTL run in lockstep over every bench run, the review tests and the five-offset tests, comparing every output bit in every cycle.
+     - ``make lockstep`` and ``make lockstep REVISION=eco``, recorded for the release build, and seen to fail on a one-cycle change (``make lockstep-selftest``)
+   * - S7
+     - Placement has ideal clocks and no hold repair, so clock network power, gating coverage and hold cells do not show there, and a new gate on registers fed by the advance loses the gated subtree's insertion delay from the loop's share after the tree is built.
+     - moderate
+     - Logic changes are judged at placement, clock gating and hold changes after the clock tree and the hold repair, with the flat advance loop timed.
+     - run record "Release 1.3 trials" (power and closing slack after routing for each trial); ``make check-advance-loop`` on the release build
+   * - S8
+     - The edit uses 92 of its 100 gates. Gating the overrun flop with the write valid would need one more gate in each tile for the revision's early overrun, which brings the edit to 100, and a patch written against release 1.2's RTL might no longer apply.
+     - moderate
+     - The logic that the edit rewires (each buffer's overrun and write-valid flops, the advance flags and their forcing gates, ``sts_overrun``) is left out of the power changes. The ``eco/`` patches are applied to the new RTL, and the edit is made on the new base.
+     - ``make check-eco`` and the two second-revision sign-off runs on the release build
+   * - S9
+     - The second revision's logic and clock power is 117.1 mW, so 10% lower is 105.4 mW, while the plan asked 104.8 mW of both revisions, so 105.2 mW met one reading and missed the other.
+     - minor
+     - The aim is 104.8 mW for the base and 105.4 mW for the second revision.
+     - ``make power-breakdown`` of both revisions on the release build
+   * - S10
+     - Sign-off adds 4 mW to each macro's model power, so 128 mW of the 315.5 mW SRAM figure is the drop analysis's allowance on top of the model's 187.5 mW.
+     - minor
+     - The model's part and the allowance are reported apart, and neither is part of the aim.
+     - ``make power-table`` (run record "Power at release 1.2"); the power table of the integration notes on the release build

@@ -537,8 +537,9 @@ Top     one each at the read control, the register block and      473 gates  1.0
 In the tile, each buffer's overrun rule is worked out by the full adder of its backlog, beside the buffer's write-valid flop, so the buffer's cluster sits there and holds the gates that join two buffers' rules.
 The flag cluster sits between the two advance flag flops and holds the gates that force the flags low and those of the held ``sts_overrun`` (two AND4s, two NAND2s, two NOR2s, two AND2s besides the rest of the mix), with both AND4s and the tile's AOI22s in LVT.
 The tile has no spare flop, because a tile flop counts eight times against the change's four.
-The top has two spare scan flops, one beside the register block on its register clock and one beside the read control on ``clk``.
-Their D is tied, they are clocked from the leaf of the registers beside them and sit on a scan chain of the base, so that the clock tree and the scan checks treat them as any other flop.
+The top has two spare scan flops, one beside the register block and one beside the read control, both on ``clk``.
+Their D is tied, they are connected to the ``clk`` net itself before the clock tree is built, and they sit on a scan chain of the base, so that the clock tree and the scan checks treat them as any other flop.
+No clock gate ever stands before them, because a metal-only edit cannot move a clock pin and an edit that uses a spare flop may need a pulse of one ``clk`` cycle.
 A grid point that falls on a macro moves sideways to the nearer free edge of the macro's halo, so the count stays fixed.
 The floorplan and scan check (``make ci-floorplan`` on the placed tile, ``make floorplan-final`` on both final layouts) holds the count, the mix of every cluster, each cell within 8 um of its cluster's centre, and each anchored cluster within 16 um of the registers that it serves.
 

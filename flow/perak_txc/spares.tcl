@@ -10,7 +10,10 @@ foreach unit {read_ctrl regs decoder_if} {
 set clusters 3
 
 # spare flops
-# One each beside the register block and the read control, on the clock of that unit's registers.
+# One each beside the register block and the read control, clocked from clk itself. A metal-only edit
+# cannot move a clock pin, so a spare flop behind a clock gate or on reg_clk would serve no edit that
+# needs a pulse of one clk cycle.
+set clk_net [[$::spare_block findBTerm clk] getNet]
 foreach unit {regs read_ctrl} {
   set anchor ""
   foreach inst [$::spare_block getInsts] {
@@ -19,7 +22,9 @@ foreach unit {regs read_ctrl} {
     }
   }
   set tie [[[lindex $cluster($unit) end] findITerm L] getNet]
-  spare_flop $unit $anchor $tie
+  set flop [spare_flop $unit $anchor $tie]
+  [$flop findITerm CLK] disconnect
+  [$flop findITerm CLK] connect $clk_net
 }
 
 # tile rows and the channels between them
