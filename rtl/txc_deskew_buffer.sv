@@ -41,6 +41,7 @@ module txc_deskew_buffer
   logic                 pack_high_load;
   logic                 pack_low_clk;
   logic                 pack_high_clk;
+  logic                 fill_clk;
   logic [WORD_BITS:0]   pack_low;
   logic [WORD_BITS:0]   pack_high;
   logic                 pack_valid;
@@ -51,12 +52,25 @@ module txc_deskew_buffer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pack_half <= 1'b0;
-      fill_entry <= '0;
       pack_valid <= 1'b0;
     end else begin
       pack_half <= pack_half ^ sel_valid;
-      fill_entry <= fill_entry + {{ADDR_BITS{1'b0}}, pack_high_load};
       pack_valid <= pack_high_load;
+    end
+  end
+
+  txc_clock_gate u_fill_gate (
+    .clk       (clk),
+    .enable    (!rst_n || pack_high_load),
+    .test_mode (test_mode),
+    .gated_clk (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    if (!rst_n) begin
+      fill_entry <= '0;
+    end else begin
+      fill_entry <= fill_entry + {{ADDR_BITS{1'b0}}, pack_high_load};
     end
   end
 
@@ -113,6 +127,7 @@ module txc_deskew_buffer
   logic                 armed;
   logic [1:0]           settle;
   logic                 capture;
+  logic                 capture_clk;
   logic [ADDR_BITS+1:0] capture_word;
 
   assign capture = armed && settle == '0 && sel_valid && sel_marker;
@@ -137,7 +152,14 @@ module txc_deskew_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  txc_clock_gate u_capture_gate (
+    .clk       (clk),
+    .enable    (!rst_n || capture),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     if (!rst_n) begin
       capture_word <= '0;
     end else if (capture) begin
@@ -152,6 +174,7 @@ module txc_deskew_buffer
   logic                 fetch_pending;
   logic [ADDR_BITS+1:0] read_word;
   logic [1:0]           fetched_ahead;
+  logic                 fetch_clk;
   logic                 read_word_clk;
 
   // At most two entries are fetched ahead of the read pointer, each into slot (entry mod 2), so the
@@ -171,7 +194,14 @@ module txc_deskew_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  txc_clock_gate u_fetch_gate (
+    .clk       (clk),
+    .enable    (!rst_n || start || fetch),
+    .test_mode (test_mode),
+    .gated_clk (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk) begin
     if (!rst_n) begin
       fetch_entry <= '0;
     end else if (start) begin
