@@ -74,9 +74,11 @@ module txc_decoder_if
 
   // corrected words from the decoders
   // The decoders drive these ports straight from their logic, so only a flop may sit behind them.
+  logic [1:0][MSG_BITS-1:0] msg_capture;
+
   always_ff @(posedge clk) begin
-    msg_data[0] <= dec_msg_data0;
-    msg_data[1] <= dec_msg_data1;
+    msg_capture[0] <= dec_msg_data0;
+    msg_capture[1] <= dec_msg_data1;
   end
 
   always_ff @(posedge clk) begin
@@ -85,6 +87,12 @@ module txc_decoder_if
     end else begin
       msg_valid <= {dec_msg_valid1, dec_msg_valid0};
     end
+  end
+
+  // A word is forced to 0 while its valid is low, so that the decoders' idle data does not toggle the
+  // marker compare, the wires to the merge and the merge entries.
+  for (genvar flow = 0; flow < 2; flow++) begin : g_isolate
+    assign msg_data[flow] = msg_capture[flow] & {MSG_BITS{msg_valid[flow]}};
   end
 
 endmodule
