@@ -416,19 +416,41 @@ module perak_txc
   logic [LANES-1:0]   lane_locked_q;
   logic [6*LANES-1:0] lane_id_q;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      lane_locked_q <= '0;
-      lane_id_q <= '0;
-    end else begin
-      lane_locked_q <= lane_locked;
-      lane_id_q <= lane_id;
+  // Each tile's copy is clocked only when one of its bits differs, and in every reset cycle.
+  for (genvar tile = 0; tile < TILES; tile++) begin : g_status
+    logic                  status_clk;
+    logic                  status_change;
+    logic [TILE_LANES-1:0] locked_copy;
+    logic [TILE_IDS-1:0]   id_copy;
+
+    assign status_change = lane_locked[tile*TILE_LANES+:TILE_LANES] != locked_copy ||
+                           lane_id[tile*TILE_IDS+:TILE_IDS] != id_copy;
+
+    txc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (status_change || !core_rst_n),
+      .test_mode (test_mode),
+      .gated_clk (status_clk)
+    );
+
+    always_ff @(posedge status_clk) begin
+      if (!core_rst_n) begin
+        locked_copy <= '0;
+        id_copy <= '0;
+      end else begin
+        locked_copy <= lane_locked[tile*TILE_LANES+:TILE_LANES];
+        id_copy <= lane_id[tile*TILE_IDS+:TILE_IDS];
+      end
     end
+
+    assign lane_locked_q[tile*TILE_LANES+:TILE_LANES] = locked_copy;
+    assign lane_id_q[tile*TILE_IDS+:TILE_IDS] = id_copy;
   end
 
   txc_lane_map u_lane_map (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .lane_locked   (lane_locked_q),
     .lane_id       (lane_id_q),
     .freeze        (armed || aligned),

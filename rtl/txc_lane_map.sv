@@ -3,6 +3,7 @@ module txc_lane_map
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic [LANES-1:0]     lane_locked,
   input  logic [6*LANES-1:0]   lane_id,
   input  logic                 freeze,
@@ -75,7 +76,16 @@ module txc_lane_map
   // logical to physical selects
   // Selects are written in place during every scan, so they change only when a lane reports a new
   // number, and they hold while the read control is armed or aligned.
-  always_ff @(posedge clk) begin
+  logic select_clk;
+
+  txc_clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    ((probe_valid && !freeze) || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
     for (int number = 0; number < LANES; number++) begin
       if (!rst_n) begin
         select_q[number] <= number[4:0];
