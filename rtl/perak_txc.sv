@@ -580,6 +580,7 @@ module perak_txc
     .clk             (clk),
     .rst_n           (core_rst_n),
     .reg_phase       (reg_phase),
+    .test_mode       (test_mode),
     .write_enable    (write_enable),
     .write_address   (write_address),
     .write_data      (write_data),

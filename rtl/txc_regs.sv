@@ -6,6 +6,7 @@ module txc_regs
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     reg_phase,
+  input  logic                     test_mode,
 
   input  logic                     write_enable,
   input  logic [9:0]               write_address,
@@ -95,6 +96,8 @@ module txc_regs
   logic [5:0]             lane_entry;
   logic [31:0]            setting_data;
   logic [31:0]            status_data;
+  logic                   event_input_clk;
+  logic                   count_clk;
 
   function automatic logic [15:0] count_next(logic [15:0] count, logic [5:0] increment, logic clear);
     logic [16:0] sum;
@@ -163,14 +166,31 @@ module txc_regs
     end
   end
 
-  // command pulses and event inputs, clk
+  // lane event inputs, clk
+  // They are clocked only when a lane's flag differs from its copy, and in every reset cycle.
+  txc_clock_gate u_event_input_gate (
+    .clk       (clk),
+    .enable    (lock_lost != lock_lost_q || marker_error != marker_error_q || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (event_input_clk)
+  );
+
+  always_ff @(posedge event_input_clk) begin
+    if (!rst_n) begin
+      lock_lost_q <= '0;
+      marker_error_q <= '0;
+    end else begin
+      lock_lost_q <= lock_lost;
+      marker_error_q <= marker_error;
+    end
+  end
+
+  // command pulses and other event inputs, clk
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       realign_pulse <= 1'b0;
       clear_pulse <= 1'b0;
       events_clear_pulse <= '0;
-      lock_lost_q <= '0;
-      marker_error_q <= '0;
       disagree_q <= 1'b0;
       conflict_q <= 1'b0;
       align_start_q <= 1'b0;
@@ -182,8 +202,6 @@ module txc_regs
       realign_pulse <= realign_request && reg_phase;
       clear_pulse <= clear_request && reg_phase;
       events_clear_pulse <= events_clear_request & {EVENT_BITS{reg_phase}};
-      lock_lost_q <= lock_lost;
-      marker_error_q <= marker_error;
       disagree_q <= marker_disagree;
       conflict_q <= lane_conflict;
       align_start_q <= align_start;
@@ -219,7 +237,19 @@ module txc_regs
 
   // counters
   // A clear in the cycle of an event leaves that event counted.
-  always_ff @(posedge clk) begin
+  assign tally_event[TALLY_DISAGREE] = disagree_q;
+  assign tally_event[TALLY_ALIGN] = align_start_q;
+  assign tally_event[TALLY_DESKEW_FAIL] = deskew_fail_q;
+
+  // The counters are clocked only in a cycle with a clear, an event or a reset.
+  txc_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (clear_pulse || error_total_q != '0 || tally_event != '0 || !rst_n),
+    .test_mode (test_mode),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
     if (!rst_n) begin
       marker_error_count <= '0;
     end else begin
@@ -229,11 +259,7 @@ module txc_regs
 
   // Single-event counters step their two bytes apart, with the low byte's carry and the saturation
   // kept in flags, to avoid a 16-bit carry chain in front of the enable.
-  assign tally_event[TALLY_DISAGREE] = disagree_q;
-  assign tally_event[TALLY_ALIGN] = align_start_q;
-  assign tally_event[TALLY_DESKEW_FAIL] = deskew_fail_q;
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge count_clk) begin
     for (int index = 0; index < TALLIES; index++) begin
       if (!rst_n) begin
         tally[index] <= '0;
