@@ -187,6 +187,7 @@ Tile ``k`` holds logical lanes ``4k`` to ``4k+3``.
 The tiles' lock status and lane numbers are registered once in the spine, so the lane map, the read control and the registers see them one cycle after the tiles report them.
 The lane map (``txc_lane_map``) reads the lock and lane number of one physical lane a cycle, and sets MAP_VALID at the end of every 32-cycle scan.
 The selects reset to the identity map, follow the reported lane numbers, and are frozen while ARMED or ALIGNED is 1.
+Each tile's status copy in the spine is clocked only in a cycle in which one of its bits differs from the tile's report, and the selects only while a valid probe can write them, so neither is clocked in steady traffic.
 
 Deskew
 ~~~~~~
@@ -245,6 +246,7 @@ Marker removal and flow merge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The corrected words (``dec_msg_data{f}``, one 514-bit word with its valid) are registered on entry.
+The entry register is a plain register behind the port, and its word is forced to 0 in every cycle in which its valid is 0, so that the data between valid words does not toggle the marker compare, the wires to the merge and the merge buffer.
 Each flow's marker removal (``txc_marker_remove``) recognises the first word of a marker group by the common marker bits of all 16 lanes at their places in it, and drops that word and the next three valid words.
 It compares 410 bits, which are CM0 to CM2 of every lane and the CM3 bits that fall inside the first word.
 Words before the first group after an alignment are dropped too.
@@ -468,8 +470,9 @@ Each tile has four scan chains, and the top eight of its own, so that the top ha
 
 Every clock gate is a kit ICG cell instantiated through ``txc_clock_gate`` with its test enable on ``test_mode``.
 Synthesis infers none (review finding R4), because an inferred gate would have no test enable and would stop its registers in ``shift``.
-The gates stand at each lock's compare and unique-byte registers, at each buffer's fill, capture, fetch, pack, write, prefetch, read-pointer and read-data registers, at the tile's setting registers, at the decoder, merge and output registers of the top, and at the register clock.
+The gates stand at each lock's compare and unique-byte registers, at each buffer's fill, capture, fetch, pack, write, prefetch, read-pointer and read-data registers, at the tile's setting registers, at the decoder, merge and output registers of the top, at the tiles' status copies, the lane selects, and the register block's lane event inputs and counters, and at the register clock.
 A gated register with a load condition keeps that condition in its data path as well, because its gate passes every edge in test mode.
+Every gate of a register that clears in reset is enabled while its reset is asserted.
 The tile's setting registers (lane selects, marker period, loss count and the period less one word) share one gate that opens in any cycle in which one of them would change, so they hold the values of registers loaded in every cycle.
 The scan flops of ASAP7 invert from scan input to output, so a chain inverts its data at every stage.
 
