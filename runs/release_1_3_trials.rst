@@ -1,0 +1,68 @@
+Release 1.3 trials
+==================
+
+The trials below were run on release 1.2's RTL and layouts (build ``base12``, run record "Power at release 1.2"), each in a copy of that build folder with one change, so that the change alone moves the figures.
+Tile trials ran the tile from its floorplan to its views at 4 threads (about 8 minutes), then sign-off's power check on the tile's workload.
+Top trials ran the top's layout again on release 1.2's tile views.
+Power is the tile's own sign-off figure (release 1.2: 48.741 mW, of which 9.299 mW logic and clock), and timing the closing check's final verdict.
+
+Tile
+----
+
+=====  ==============================================  =========  ==============  ===========  =============
+Trial  Change                                          Power mW   Closing setup   Hold cells   Result
+                                                                  / hold ps
+=====  ==============================================  =========  ==============  ===========  =============
+t1     no buffer on the tile's inputs                  not run    10.2 / 3.2      not counted  failed
+t2     hold padded to 8 ps after the tree (was 20)     48.572     12.0 / 12.9     1,896        kept
+t3     t2, and slack given back after global route     48.420     12.9 / 12.9     1,825        kept
+=====  ==============================================  =========  ==============  ===========  =============
+
+t1 left out the port buffers on the tile's inputs (``BUFFER_PORTS_ARGS = -outputs``), which take 1.07 mW of a tile on the lane bus.
+The closing check then missed its hold margin at one lane bus input after four rounds (``bus_in_data[680]`` into ``u_lane_select.sel_data[80]``, +3.2 ps at the fast corner), where the routed repair had no cell between the pin and the lane select to pad, so the trial was stopped there and its power was not measured.
+
+t2 lowered the hold margin of the repair after the clock tree from 20 ps to 8 ps.
+The 20 ps margin padded every path far beyond the closing check's 5 ps, and the routed repair sessions and the closing check hold the final margin in any case.
+Hold cells fell from 2,478 to 1,896 and their power from 0.465 to 0.283 mW; the gearbox and lane bus inputs keep most of theirs (272 and 177), while the padding between registers of the lane lock and the deskew buffer fell from 877 to 581 cells.
+The routed tile held 12.9 ps of hold at the fast corner, against 8.4 ps in release 1.2.
+
+t3 adds a power recovery after the repair on global routes (``flow/common/power_recovery.tcl``): cells whose paths keep the 10 ps setup margin are sized down or moved to a higher threshold voltage.
+On the tile it resized 1,167 cells (706 down, 229 to a higher threshold voltage) and took 0.4% of the cell area.
+
+The tile's RTL changes were then laid out with the flow of t3 (hold margin 8 ps and the recovery after global route), each from synthesis in a build of its own:
+
+=====  ==============================================  =========  ==============  ===========  =============
+Trial  RTL                                             Power mW   Closing setup   Hold cells   Result
+                                                                  / hold ps
+=====  ==============================================  =========  ==============  ===========  =============
+r1     lane lock compare and unique-byte gates         47.500     10.1 / 6.7      not counted  old flow
+r2     r1, deskew pointers and setting registers       not run    12.3 / 2.2      not counted  old flow,
+                                                                                               failed
+i1     r1                                              not run    6.8 / 9.1       not counted  failed
+i2     r2                                              47.031     13.2 / 8.6      2,272        kept
+=====  ==============================================  =========  ==============  ===========  =============
+
+r1 and r2 ran with release 1.2's tile flow (hold margin 20 ps, no recovery).
+r2 stopped at the closing check's hold margin on ``bus_in_data[682]`` into ``u_lane_select.sel_data[7]`` (+2.2 ps at the fast corner), and i1 at its setup margin on ``bus_in_data[182]`` into ``u_lane_select.sel_data[82]`` (+6.8 ps at the slow corner), each after four rounds.
+The lane select's inputs are the tile's narrowest window: 70% of the period is spent before the pin at the slow corner, none at the fast corner, and the 32-to-1 select and the hold cells lie between.
+Three layouts of five closed there, and which ones did was not traced to a cause beyond the placement of those inputs.
+i2's RTL and flow are those of the release; the tile build is repeatable, so the release's tile is i2's layout.
+i2's tile takes 7.589 mW of logic and clock power against 9.299 mW in release 1.2 (18.4% lower).
+
+Top
+---
+
+T1 set the stock flow's ``RECOVER_POWER`` at the top.
+The stock step stopped on its power report, which needs a scene when several corners are loaded (STA-0103).
+
+T2 ran the same recovery as the tile's t3 after the top's repair on global routes.
+It changed no cell: at that stage the top is timed with its shares between the tiles, its worst setup slack was -76 ps on the lane bus, and the routed sessions close those paths later.
+
+T3 gave slack back in the top's routed setup sessions instead, with the routed setup margin of 12 ps.
+It resized 10,551 cells (6,828 down, 2,889 to a higher threshold voltage, 0.4% of the cell area), and the closing check then missed setup: 5.8 ps after the first round and 1.6 ps after the second, where the flow's repair could not win back what the recovery had given away on the lane bus and decoder paths.
+The run was stopped there.
+
+T4 repeated T3 with a recovery margin of 25 ps.
+The recovery changed no cell, and the run was stopped, since it would have been release 1.2's layout again.
+
+The top keeps release 1.2's repair without a power recovery.
