@@ -426,6 +426,18 @@ Each run is made by the make target named in its row, and a figure in parenthese
      - 62,898
      - 54%
 
+   * - p1
+     - top
+     - ``views-top`` (scratch; release 1.3 top RTL on release 1.2's tile, run record "Top power in release 1.3")
+     - final
+     - 12.9
+     - 0
+     - 6.0
+     -
+     - 0
+     - 63,059
+     - 55%
+
 Buffers, inverters and hold cells by stage
 ------------------------------------------
 
