@@ -73,6 +73,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SRC := $(BUILD)/eco/src
 
 -include tb/sim.mk
+-include tests/lockstep.mk
 -include tools/sim.mk
 -include tools/flow.mk
 -include flow/flow.mk

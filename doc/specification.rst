@@ -766,6 +766,9 @@ The RTL runs of ``make sim``, ``sim-tile`` and ``test-review`` also carry assert
 They check at every edge after a reset that ``match[compare_shift]`` and ``marker_period[period_bit]`` index within range, since a read past either vector's end gives x.
 Sign-off's runs do not carry them, because its bench may not reach inside the design.
 
+``make lockstep`` runs every bench run above, the review tests and ``make test-search5`` included, with release 1.2's RTL beside the working tree's, both given the same inputs and parameters, and compares every output bit of the DUT in every cycle, so that a change of the RTL (for power, say) is shown to keep the ports cycle-exact where the benches ignore bits or build with 25 search offsets only.
+Differences are allowed only before a port's value is defined by the interface specification (the data outputs before their first word, ``rdata`` before the first read, and the tile's read word before its first advance); ``REVISION=eco`` compares the second revisions, and ``make lockstep-selftest`` shows the comparison failing on a one-cycle change of ``map_valid`` and of the tile's ``adv_ready_out``.
+
 
 Parameters
 ----------
