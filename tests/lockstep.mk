@@ -1,9 +1,4 @@
-# Lockstep comparison of a reference release's RTL against the working tree's RTL, outside continuous
-# integration: each bench runs both copies side by side, and every output bit is compared in every cycle
-# (tests/lockstep.sh, tests/lockstep.py; README, section "Building and testing").
-#   make lockstep                  base revision, the runs of TOP_RUNS, TILE_RUNS, run_review.sh, run_search5.sh
-#   make lockstep REVISION=eco     both copies with their own eco/*.patch applied
-#   make lockstep-selftest         a one-cycle change in the new copy must fail the comparison
+# lockstep comparison against a reference release, outside continuous integration
 LOCKSTEP_REFERENCE ?= f0e9f34
 LOCKSTEP_PREFIX ?= r12_
 # The review bench expects the base revision's ID in reg_phase, and the Makefile runs the review tests on

@@ -1,14 +1,6 @@
 #!/usr/bin/env python3
-"""Sources of the lockstep comparison (tests/lockstep.mk): a reference RTL whose modules and package take a
-prefix, and for a DUT a copy of the new RTL's top file with the top renamed and a wrapper of the DUT's name.
-
-  lockstep.py reference REF_RTL OUT PREFIX    writes OUT/*.sv and OUT/files.txt (package first)
-  lockstep.py wrapper DUT NEW_RTL OUT PREFIX  writes OUT/new_DUT.sv and OUT/DUT_lockstep.sv
-
-The wrapper has the DUT's parameters and ports, as the new top's header gives them. It drives the bench
-from the new copy, gives the reference copy the same inputs and parameters, and compares every output bit
-at every falling edge of clk, in the middle of the cycle, where every output, driven by a flop, is settled.
-"""
+"""usage: lockstep.py reference REF_RTL OUT PREFIX
+       lockstep.py wrapper DUT NEW_RTL OUT PREFIX"""
 import re
 import sys
 from pathlib import Path

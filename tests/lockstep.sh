@@ -1,12 +1,4 @@
 #!/bin/bash
-# Lockstep comparison of a reference release's RTL against the working tree's RTL (tests/lockstep.mk).
-#   tests/lockstep.sh base       the working tree's rtl against the reference commit's rtl
-#   tests/lockstep.sh eco        both with their own eco/*.patch applied (second revision)
-#   tests/lockstep.sh selftest   a one-cycle change in the new copy must fail the comparison
-# Each bench is built as tb/sim.mk, tests/run_review.sh and tests/run_search5.sh build it, with the
-# reference RTL (modules and package renamed) and a wrapper of the DUT's name added to its files.
-# Settings come from the environment that make gives: BUILD, VERILATE, CELL_MODELS, SIM_PERIOD, TOP_RUNS,
-# TILE_RUNS, LOCKSTEP_REFERENCE, LOCKSTEP_PREFIX, LOCKSTEP_ECO_SKIP.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
