@@ -66,3 +66,21 @@ T4 repeated T3 with a recovery margin of 25 ps.
 The recovery changed no cell, and the run was stopped, since it would have been release 1.2's layout again.
 
 The top keeps release 1.2's repair without a power recovery.
+
+Release candidates
+------------------
+
+Both levels were then laid out together on the tile of i2, from commits that differ from the release commit in documents only.
+
+=====  ==============================================  ==============  ==============  =============
+Build  Top RTL                                         Top's own mW    Closing setup   Result
+                                                                       / hold ps
+=====  ==============================================  ==============  ==============  =============
+i3     release 1.2's                                   not run         11.8 / 4.5      failed
+i4     decoder isolation and status gates              39.167          11.5 / 5.8      kept
+=====  ==============================================  ==============  ==============  =============
+
+i3 missed the closing check's hold margin on decoder capture registers of flow 1 (``dec_msg_data1[408]`` into ``u_decoder_if.msg_data[922]``, +4.5 ps at the fast corner) through four rounds.
+Its routed hold sessions found no register below their own 7 ps margin there, so neither the hold repair nor the flop swap acted: the session that loads both corners timed those inputs more than 2.5 ps better than the closing check, which loads the fast corner alone.
+Why the two differ there was not traced; the check of the specification's constraints in one session a corner is the one that sign-off repeats.
+i4 met both margins in the first round, and it is the release's layout: the top's own cells take 39.167 mW (release 1.2: 42.093 mW), with 46,912 placed cells (44,966) because of the 1,028 gates that hold the decoder words at 0 between valid words.
