@@ -470,10 +470,9 @@ Each tile has four scan chains, and the top eight of its own, so that the top ha
 
 Every clock gate is a kit ICG cell instantiated through ``txc_clock_gate`` with its test enable on ``test_mode``.
 Synthesis infers none (review finding R4), because an inferred gate would have no test enable and would stop its registers in ``shift``.
-The gates stand at each lock's compare and unique-byte registers, at each buffer's fill, capture, fetch, pack, write, prefetch, read-pointer and read-data registers, at the tile's setting registers, at the decoder, merge and output registers of the top, at the tiles' status copies, the lane selects, and the register block's lane event inputs and counters, and at the register clock.
+The gates stand at each lock's compare and unique-byte registers, at each buffer's fill, capture, fetch, pack, write, prefetch, read-pointer and read-data registers, at the decoder, merge and output registers of the top, at the tiles' status copies, the lane selects, and the register block's lane event inputs and counters, and at the register clock.
 A gated register with a load condition keeps that condition in its data path as well, because its gate passes every edge in test mode.
 Every gate of a register that clears in reset is enabled while its reset is asserted.
-The tile's setting registers (lane selects, marker period, loss count and the period less one word) share one gate that opens in any cycle in which one of them would change, so they hold the values of registers loaded in every cycle.
 The scan flops of ASAP7 invert from scan input to output, so a chain inverts its data at every stage.
 
 Physical design

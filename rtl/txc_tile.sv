@@ -64,26 +64,8 @@ module txc_tile
   logic                    arm_q;
   logic                    start_q;
   logic                    realign_q;
-  logic [PERIOD_BITS-1:0]  period_less_word;
-  logic [PERIOD_BITS-1:0]  period_less_word_next;
-  logic                    config_load;
-  logic                    config_clk;
 
-  assign period_less_word_next = period_q - PERIOD_BITS'(WORD_BITS);
-
-  // The settings load only in a cycle in which one of them would change, which keeps every value as if
-  // they loaded each cycle.
-  assign config_load = !core_rst_n || cfg_lane_sel != lane_sel_q || cfg_period != period_q ||
-                       cfg_loss_count != loss_count_q || period_less_word_next != period_less_word;
-
-  txc_clock_gate u_config_gate (
-    .clk       (clk),
-    .enable    (config_load),
-    .test_mode (test_mode),
-    .gated_clk (config_clk)
-  );
-
-  always_ff @(posedge config_clk) begin
+  always_ff @(posedge clk) begin
     lane_sel_q <= cfg_lane_sel;
     period_q <= cfg_period;
     loss_count_q <= cfg_loss_count;
@@ -102,9 +84,13 @@ module txc_tile
   end
 
   // period less one word, shared by the four locks
-  logic period_load;
+  logic [PERIOD_BITS-1:0] period_less_word;
+  logic [PERIOD_BITS-1:0] period_less_word_next;
+  logic                   period_load;
 
-  always_ff @(posedge config_clk) begin
+  assign period_less_word_next = period_q - PERIOD_BITS'(WORD_BITS);
+
+  always_ff @(posedge clk) begin
     period_less_word <= period_less_word_next;
   end
 
