@@ -43,14 +43,18 @@ foreach net [$block getNets] {
 }
 
 # A kept wire is held too, and the metal where new wire may join it becomes the pin of a stand-in net,
-# which takes over the net's new pins.
+# which takes over the net's new pins. The kept wire is held as the stand-in's own special wiring. Held
+# as its own net's, the kept vias beside the joint were another net's metal to the router, which then
+# left the pin along M2 and put its via at a neighbour's line end.
 set stand_ins 0
 foreach job $jobs {
   lassign $job name added attach
   set net [$block findNet $name]
   set wired($name) $net
   if {[$net getWire] eq "NULL"} continue
-  set swire [odb::dbSWire_create $net ROUTED]
+  incr stand_ins
+  set stand_in [odb::dbNet_create $block eco_stand_in_$stand_ins]
+  set swire [odb::dbSWire_create $stand_in ROUTED]
   foreach element [eco_wire_elements $net] {
     foreach box [eco_element_boxes $element] {
       if {[lsearch -exact $attach $box] >= 0} continue
@@ -60,8 +64,6 @@ foreach job $jobs {
   }
   odb::dbWire_destroy [$net getWire]
   $net setSpecial
-  incr stand_ins
-  set stand_in [odb::dbNet_create $block eco_stand_in_$stand_ins]
   set bterm [odb::dbBTerm_create $stand_in eco_stand_in_$stand_ins]
   $bterm setIoType INOUT
   set bpin [odb::dbBPin_create $bterm]
