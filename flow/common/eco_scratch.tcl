@@ -14,16 +14,28 @@ set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 
 # every other net held as special wiring
+# The router keeps no non-default spacing to special wiring, so a clock net's metal is also blocked out
+# to the width of its rule's extra spacing.
 set shape [odb::dbShape]
 set held 0
+set blocked 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [info exists routed([$net getName])]} continue
+  array unset extra
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    foreach layer_rule [$rule getLayerRules] {
+      set layer [$layer_rule getLayer]
+      set extra([$layer getName]) [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+    }
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
     while {[$shapes next $shape]} {
+      set boxes {}
       if {[$shape isVia]} {
         set via [$shape getTechVia]
         if {$via eq "NULL"} {
@@ -31,8 +43,21 @@ foreach net [$block getNets] {
         }
         lassign [$shape getViaXY] x y
         odb::dbSBox_create $swire $via $x $y NONE
+        foreach box [$via getBoxes] {
+          lappend boxes [list [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+        }
       } else {
         odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+      foreach box $boxes {
+        lassign $box layer xlo ylo xhi yhi
+        if {$layer eq "NULL" || ![info exists extra([$layer getName])] || $extra([$layer getName]) <= 0} continue
+        set margin $extra([$layer getName])
+        odb::dbObstruction_create $block $layer [expr {$xlo - $margin}] [expr {$ylo - $margin}] \
+          [expr {$xhi + $margin}] [expr {$yhi + $margin}]
+        incr blocked
       }
     }
     odb::delete_dbWireShapeItr $shapes
@@ -80,7 +105,7 @@ foreach job $jobs {
   }
   set wired($name) $stand_in
 }
-puts "$held nets held, [llength $jobs] routed, $stand_ins of them through stand-ins"
+puts "$held nets held, $blocked blockages for non-default spacing, [llength $jobs] routed, $stand_ins of them through stand-ins"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_LAYER)
 global_route
