@@ -24,6 +24,7 @@ The top's ``check-eco`` therefore counts 3 other cells rewired (the inverter and
 The new connections are routed in a second session of the layout tool that reads the edited design as DEF.
 Every other net becomes special wiring there, and so does the kept wire of each touched net, so that the router can neither move nor take apart any of it.
 The new pins of a touched net move to a stand-in net whose only other pin is the kept metal at one point: the open end where there is one, else the point of the kept wire from M2 to M4 nearest the new pins.
+The kept wire is special wiring of that stand-in net, and the metal of every net with a non-default rule is blocked out by the rule's extra spacing (section "Cause of the M2 violations on release 1.2").
 Routing is limited to M2 to M4 in that session, and the new wire is then spliced onto the kept wire at that point.
 The main session checks the whole layout against the rules, checks each touched net point by point (every pin reached, one piece, no loose end), and stops on any violation or fault.
 
@@ -161,3 +162,95 @@ The top's edit wired its 15 nets with 231 new wire elements, and its rule check 
 
 The release could not wait for a fix, so the edit scripts of release 1.1 were put back (commit 9179753), and release 1.2's second revision changes the same layers as release 1.1's.
 Whether the violation lies at a splice or in the scratch session's own route was not traced.
+
+Cause of the M2 violations on release 1.2
+-----------------------------------------
+
+The base layouts of release 1.2's first build (commit 093ad4f) were built again in scratch build h_eco_093 with ``make handoff NUM_CORES=3``.
+The closing checks gave the figures of scratch build r13c (tile setup +11.6 ps and hold +8.4 ps, top setup +15.8 ps), and the nets have the same names.
+The trial's edit scripts (commit 616677f, whose wire script differs from the one committed with this fix only by a helper that no step calls) were then run on those layouts, and the top's rule check stopped on the same three violations:
+
+.. code-block:: text
+
+   second revision: 15 nets wired with 231 new wire elements up to M4
+   [INFO DRT-9903] check_drc: 3 violations.
+   violation type: Lef58EolKeepOut  srcs: net:net5564 net:net6275  bbox = (263.0390, 81.0360) - (263.0470, 81.0360) on Layer M2
+   violation type: Lef58EolKeepOut  srcs: net:net5564 net:net6275  bbox = (263.0390, 81.0540) - (263.0470, 81.0540) on Layer M2
+   violation type: Metal Spacing    srcs: net:net5564 net:net6275  bbox = (263.0390, 81.0360) - (263.0470, 81.0540) on Layer M2
+
+The fault lies in the scratch session's own route, not at a splice.
+``net6275`` is the copy of a tile's overrun status (buffer ``rebuffer6275``) that the edit taps for input D of ``spare_spine_4_4_and4x1``.
+Its kept wire has a short M2 jog on the track at y = 81.045 um between two VIA23s, at x = 263.097 um (M3 going south) and x = 263.133 um (M3 going north).
+The joint was the jog's east end, so the stand-in's pin was the jog's M2, from x = 263.088 to 263.147 um.
+The rest of the kept wire, both VIA23s' cuts and M3 included, was held as special wiring of ``net6275``, which the router treats as another net than the stand-in.
+With both M3 tracks over the pin taken, the router ran M2 west off the pin and went up at the next M3 track with a VIA23 at (263.061, 81.045).
+That via's M2 reaches x = 263.047 um, and ``net5564``'s VIA23 at (263.025, 81.045) on the same track ends at x = 263.039 um.
+The gap of 8 nm is below both M2's spacing (18 nm) and its line-end keep-out (25 nm).
+The scratch session's report lists the same marker against the stand-in (``net5564`` and ``eco_stand_in_8``), and its router gave up with 35 violations, naming the place as hemmed in:
+
+.. code-block:: text
+
+   6 at ( 263.04 81.04 ) - ( 263.14 81.05 ): pins or wires hemmed in by obstructions or supply wires
+   [WARNING DRT-9910] 35 violations are left after 25 rounds; this layout does not close.
+
+The other markers of that report lie between a stand-in and the held metal of its own net, which the splice joins into one net, so only this one reached the main session's check.
+
+Fix of the scratch route
+------------------------
+
+The kept wire is now held as special wiring of the stand-in net itself, and its own net keeps its pins with no wire.
+The router then takes the kept vias beside the joint as the new wire's own metal.
+On the same base, ``net6275``'s new wire leaves the kept VIA23 at x = 263.097 um on M3 to the north, and the splice drops its copy of that via.
+
+With that change alone, the top's rule check found no violation but warned that metal lay inside the non-default spacing of ``clknet_9_4__f_clk``.
+The new M4 wire of ``net6275`` at y = 81.372 um ran 24 nm from that clock net's M4 near x = 269.2 um, where its rule (``CTS_NDR_0``) asks 48 nm.
+The router keeps only the layer's spacing to special wiring, so the scratch session now also places a blockage over every held shape of a net with a non-default rule, grown by the rule's extra spacing on that layer.
+The tile's rule check had warned in the same way of ``clknet_leaf_1_clk`` on every run before this change, and it no longer does.
+
+Figures from the edit stages on scratch build h_eco_093 (the edit's own report at the slow corner, on the flow's extraction):
+
+===============================================  ==============  ==================  ==================
+Figure                                           Trial scripts   Kept wire on the    With clock
+                                                                 stand-in            spacing (kept)
+===============================================  ==============  ==================  ==================
+Top rule check                                   3 violations    0                   0
+Tile rule check                                  0               0                   0
+Non-default spacing warnings, tile / top         1 / 0           1 / 1               0 / 0
+New wire elements, tile / top                    564 / 231       556 / 245           560 / 267
+Touched nets with a wiring fault, tile / top     0 / not run     0 / 0               0 / 0
+Tile flag path to ``adv_ready_out[0]``           +98.6 ps        +37.5 ps            +37.4 ps
+Top realign path to ``u_read_ctrl.window[8]``    not run         +125.9 ps           +126.8 ps
+===============================================  ==============  ==================  ==================
+
+The tile's flag path lost 61.2 ps because the sum of buffer 0's adder (``_13423_``) now has 8.19 fF instead of 6.13 fF in the edit's extraction.
+Its wire is as long as before (51.7 um against 52.0 um, on M3 and M4), but the new part runs as a staircase over other tracks.
+The path still meets setup by more than the 10 ps that the spare mapping was chosen for.
+
+Sign-off's frozen and routing checks were run on scratch build h_eco_093 after ``make handoff-eco eco-designs NUM_CORES=3``::
+
+   signoff run signoff/txc_tile-eco.toml --only frozen,routing -D build=build -j 3 --out build/signoff/txc_tile-eco_part
+   signoff run signoff/perak_txc-eco.toml --only frozen,routing -D build=build -j 3 --out build/signoff/perak_txc-eco_part
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed, 84 s
+   PASS  routing      6 of 6 items passed, 154 s
+   SIGNOFF PARTIAL txc_tile-eco (not signed off): 2 passed
+
+.. code-block:: text
+
+   PASS  frozen       18 of 18 items passed, 299 s
+   PASS  routing      6 of 6 items passed, 1084 s
+   SIGNOFF PARTIAL perak_txc-eco (not signed off): 2 passed
+
+Both frozen checks held ``base_layers`` and each layer from V4 to V9 and M5 to M9 with 0 changes, and counted 36 nets rerouted in the tile and 17 at the top.
+Both routing checks found 0 rule violations, 0 shorts and 0 open nets.
+
+Not done on release 1.2's first build
+-------------------------------------
+
+The full -eco sign-off of either level was not run on this build, nor were the project's checks of the second revision (``make check-eco``, flat timing, advance loop, scan shift and targets).
+The edit was run on release 1.2's first build only, not on the base layouts of the later release build.
+The run table and the README still describe release 1.2 with release 1.1's edit routing.
+The scratch session does not stop on its own router's markers, because most of them lie between a stand-in and the held metal of its own net.
+The main session's rule check over the whole layout is the check that counts.
