@@ -224,7 +224,7 @@ Top realign path to ``u_read_ctrl.window[8]``    not run         +125.9 ps      
 
 The tile's flag path lost 61.2 ps because the sum of buffer 0's adder (``_13423_``) now has 8.19 fF instead of 6.13 fF in the edit's extraction.
 Its wire is as long as before (51.7 um against 52.0 um, on M3 and M4), but the new part runs as a staircase over other tracks.
-The path still meets setup by more than the 10 ps that the spare mapping was chosen for.
+The path still meets setup by more than the 10 ps that the spare mapping was chosen for, but the sum's slew does not meet sign-off (below).
 
 Sign-off's frozen and routing checks were run on scratch build h_eco_093 after ``make handoff-eco eco-designs NUM_CORES=3``::
 
@@ -246,10 +246,23 @@ Sign-off's frozen and routing checks were run on scratch build h_eco_093 after `
 Both frozen checks held ``base_layers`` and each layer from V4 to V9 and M5 to M9 with 0 changes, and counted 36 nets rerouted in the tile and 17 at the top.
 Both routing checks found 0 rule violations, 0 shorts and 0 open nets.
 
+The tile's full -eco sign-off was then run on the same build, into the folder where ``make signoff-eco`` puts it, and failed on the slew of two pins at the slow corner:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 518 s
+           fail slew/func/SS: 2 pins over; worst spare_grid_5_2_aoi22x1/A1 0.347 ns (at most 0.32), _23637_/D 0.3463 ns (at most 0.32)
+   SIGNOFF FAIL txc_tile-eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults
+
+Both pins are loads of ``_13423_``, the adder sum whose capacitance rose from 6.13 to 8.19 fF with the new route.
+Every other check passed, with setup +13.0 ps, hold +8.4 ps, 48.829 mW and 0 cells added or moved.
+Whether the trial's route of ``_13423_`` (6.13 fF) would meet the slew limit on this build was not run.
+
 Not done on release 1.2's first build
 -------------------------------------
 
-The full -eco sign-off of either level was not run on this build, nor were the project's checks of the second revision (``make check-eco``, flat timing, advance loop, scan shift and targets).
+The tile's slew on ``_13423_`` is open, so the tile's second revision is not signed off on this build.
+The top's full -eco sign-off was not run, nor were the project's checks of the second revision (``make check-eco``, flat timing, advance loop, scan shift and targets).
 The edit was run on release 1.2's first build only, not on the base layouts of the later release build.
 The run table and the README still describe release 1.2 with release 1.1's edit routing.
 The scratch session does not stop on its own router's markers, because most of them lie between a stand-in and the held metal of its own net.
