@@ -168,7 +168,7 @@ Cause of the M2 violations on release 1.2
 
 The base layouts of release 1.2's first build (commit 093ad4f) were built again in scratch build h_eco_093 with ``make handoff NUM_CORES=3``.
 The closing checks gave the figures of scratch build r13c (tile setup +11.6 ps and hold +8.4 ps, top setup +15.8 ps), and the nets have the same names.
-The trial's edit scripts (commit 616677f, whose wire script differs from the one committed with this fix only by a helper that no step calls) were then run on those layouts, and the top's rule check stopped on the same three violations:
+The trial's edit scripts (commit 616677f, whose wire script differs from the one committed with this fix only by a procedure that no step calls) were then run on those layouts, and the top's rule check stopped on the same three violations:
 
 .. code-block:: text
 
