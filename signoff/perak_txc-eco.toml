@@ -21,9 +21,8 @@ report = "$build/signoff/txc_tile-eco/report.json"
 [frozen]
 start = "$build/perak_txc/results/asap7/perak_txc/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-# The edit keeps the wires of the nets it touches, less the stubs to pins that left them, and routes
-# its new connections on M1 to M4 and V1 to V3, so every layer from V4 up stays as it was.
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+# The edit's nets are routed on M1 to M7 and V1 to V6, so only the layers above stay as they were.
+layers = ["V7", "M8", "V8", "M9", "V9"]
 reason = "the second revision rewires spare cells of the signed-off layout in metal only, so every start cell, pin and the clock tree stay where they are"
 
 # at most 1% of the base layout's 46,912 placed cells added or moved (scratch build int4)

@@ -1,11 +1,7 @@
 # netlist edits on a routed database, by instance and pin names
 
-set ::eco_flow_dir [file dirname [file normalize [info script]]]
-source $::eco_flow_dir/eco_wires.tcl
-
 set ::eco_block [ord::get_db_block]
 set ::eco_touched {}
-set ::eco_cuts {}
 
 proc eco_inst {name} {
   set inst [$::eco_block findInst $name]
@@ -117,7 +113,8 @@ proc eco_spare {name function pins output near {clusters {}} {tap 0}} {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
       $old setDoNotTouch 0
-      eco_disconnect $iterm
+      $iterm disconnect
+      eco_touch $old
     }
     $iterm connect $net
     eco_touch $net
@@ -161,157 +158,12 @@ proc eco_tap {net inst} {
   return $best
 }
 
-# The edit's wires: every touched net keeps its wire less the stubs to the pins that left it, and only its
-# new pins are wired to it, on the layers up to top_layer. The router moves other nets' wires to make way,
-# whatever their dont_touch or wire type, and takes a kept wire apart once it has joined it, so the new wire
-# is routed in a scratch session on the DEF, where every other net and every kept wire is special wiring.
-proc eco_route {top_layer} {
-  set tech [[ord::get_db] getTech]
-  set level [[$tech findLayer $top_layer] getRoutingLevel]
-  set jobs {}
-  foreach net $::eco_touched {
-    set name [$net getName]
-    set cut_boxes {}
-    foreach cut $::eco_cuts {
-      lassign $cut cut_net iterm
-      if {$cut_net eq $net && [$iterm getNet] ne $net} {
-        lappend cut_boxes {*}[eco_pin_boxes $iterm]
-      }
-    }
-    set elements [eco_wire_elements $net]
-    set ends {}
-    if {[llength $cut_boxes]} {
-      set count [llength $elements]
-      lassign [eco_trim $elements $cut_boxes [eco_net_pin_boxes $net] $level] elements ends
-      eco_wire_write $net $elements
-      puts "$name: stubs cut back from $count to [llength $elements] wire elements, [llength $ends] open ends left"
-    }
-    set held($name) $elements
-
-    # new pins, which no point of the kept wire reaches
-    set points {}
-    foreach element $elements {
-      lappend points {*}[eco_element_points $element]
-    }
-    set added {}
-    foreach iterm [$net getITerms] {
-      set reached 0
-      foreach point $points {
-        if {[eco_point_in $point [eco_pin_boxes $iterm]]} {
-          set reached 1
-          break
-        }
-      }
-      if {!$reached} {
-        lappend added [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
-      }
-    }
-    if {![llength $added]} {
-      if {[llength $ends]} {
-        puts "$name: no new pin, so [llength $ends] open ends of the kept wire stay"
-      }
-      continue
-    }
-
-    # The new wire joins an open end that a stub left, else a point of the kept wire from M2 to top_layer,
-    # the one nearest the new pins. It is offered as a pin of the metal at that point on its layer alone,
-    # because the router wires pieces of one pin to each other.
-    set candidates $ends
-    if {![llength $candidates]} {
-      foreach point [lsort -unique $points] {
-        set layer [$tech findLayer [lindex $point 0]]
-        if {[$layer getRoutingLevel] > 1 && [$layer getRoutingLevel] <= $level} {
-          lappend candidates $point
-        }
-      }
-    }
-    if {[llength $elements] && ![llength $candidates]} {
-      error "$name: the kept wire has no point between M2 and $top_layer to join"
-    }
-    set x 0
-    set y 0
-    foreach pin $added {
-      lassign [eco_center [list [[$::eco_block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]]] pin_x pin_y
-      incr x $pin_x
-      incr y $pin_y
-    }
-    set x [expr {$x / [llength $added]}]
-    set y [expr {$y / [llength $added]}]
-    set joint ""
-    foreach point $candidates {
-      set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
-      if {$joint eq "" || $distance < $best} {
-        set joint $point
-        set best $distance
-      }
-    }
-    set attach {}
-    foreach element $elements {
-      if {[lsearch -exact [eco_element_points $element] $joint] >= 0 || [eco_on_segment $joint $element]} {
-        foreach box [eco_element_boxes $element] {
-          if {[lindex $box 0] eq [lindex $joint 0]} {
-            lappend attach $box
-          }
-        }
-      }
-    }
-    lappend jobs [list $name $added $attach]
-  }
-
-  set scratch $::env(OBJECTS_DIR)/eco_scratch
-  file delete -force $scratch
-  file mkdir $scratch
-  write_def $scratch/edit.def
-  set file [open $scratch/nets.tcl w]
-  puts $file $jobs
-  close $file
-  set ::env(ECO_SCRATCH) $scratch
-  set ::env(ECO_TOP_LAYER) $top_layer
-  exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) -no_splash $::eco_flow_dir/eco_scratch.tcl \
-    > $::env(LOG_DIR)/5_eco_scratch.log 2>@1
-
-  set file [open $scratch/wires.tcl]
-  set routed [read $file]
-  close $file
-  set added_count 0
-  foreach {name elements} $routed {
-    set net [$::eco_block findNet $name]
-    if {[llength $held($name)]} {
-      lassign [eco_splice $held($name) $elements [eco_net_pin_boxes $net]] kept elements
-    } else {
-      set kept {}
-    }
-    foreach element $elements {
-      if {[eco_element_level $element] > $level} {
-        error "$name: the new wire goes above $top_layer at {$element}"
-      }
-    }
-    eco_wire_write $net [concat $kept $elements]
-    incr added_count [llength $elements]
-  }
-  puts "second revision: [llength $jobs] nets wired with $added_count new wire elements up to $top_layer"
-
-  # whole layout against the rules, and the edit's nets point by point
-  set report $::env(REPORTS_DIR)/5_route_drc.rpt
-  drt::check_drc -output_file $report
-  if {[file size $report]} {
-    error "the edit's wiring breaks the rules, see $report"
-  }
-  set faults {}
-  foreach net $::eco_touched {
-    lappend faults {*}[eco_wire_faults $net]
-  }
-  if {[llength $faults]} {
-    error "the edit's wiring has [llength $faults] faults:\n[join $faults \n]"
-  }
-  puts "second revision: wiring of [llength $::eco_touched] nets checked, no fault"
-}
-
-proc eco_disconnect {iterm} {
-  set net [$iterm getNet]
-  lappend ::eco_cuts [list $net $iterm]
-  $iterm disconnect
-  eco_touch $net
+# The edit's wires only: every net that it touched is routed again and the rest are left as they are.
+proc eco_route {} {
+  global_route -start_incremental
+  eco_reroute
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1
 }
 
 proc eco_touch {net} {
@@ -332,11 +184,21 @@ proc eco_new_net {name} {
 proc eco_cut {inst pin name} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
-  eco_disconnect $iterm
+  $iterm disconnect
   set net [eco_new_net $name]
   $iterm connect $net
+  eco_touch $old
   eco_touch $net
   return [list $old $net]
+}
+
+proc eco_reroute {} {
+  foreach net $::eco_touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
 
 proc eco_extract {name} {

@@ -26,13 +26,20 @@ eco_spare overrun_any NAND2 [list A [lindex $none 0] B [lindex $none 1]] [list Y
   [list [eco_inst "u_regs.realign_pulse\$_DFF_P_"]]
 
 # The realign command's true output is the inverter on the command flop's QN, and it feeds only the read
-# control. The OR with the overrun takes the inverter's place as the driver of that net, so that its wire
-# to the read control stays, and the inverter drives the OR alone.
-set request [eco_true [eco_inst "u_regs.realign_pulse\$_DFF_P_"] eco_realign_command]
-set inverter [eco_driver $request]
-lassign [eco_cut [$inverter getInst] [[$inverter getMTerm] getName] eco_realign_command] request command
-set realign_gate [eco_spare realign_request OR2 [list A $command B $overrun_any] [list Y $request] \
-  [list [eco_inst "u_regs.realign_pulse\$_DFF_P_"]]]
+# control. Its loads move to the OR with the overrun.
+set command [eco_true [eco_inst "u_regs.realign_pulse\$_DFF_P_"] eco_realign_command]
+set request [eco_new_net eco_realign_request]
+foreach iterm [$command getITerms] {
+  if {[$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$inst findITerm $pin] connect $request
+  }
+}
+eco_touch $command
+eco_spare realign_request OR2 [list A $command B $overrun_any] [list Y $request] \
+  [list [eco_inst "u_regs.realign_pulse\$_DFF_P_"]]
 
 # ID 0x54584302
 # Revision bits 0 and 1 trade tie cells, so the revision reads 0x02 with no gate.
@@ -43,16 +50,17 @@ set bit_1 [eco_net $zero L]
 foreach {inst pin net} [list $one H $bit_0 $zero L $bit_1] {
   $inst setDoNotTouch 0
   $net setDoNotTouch 0
-  eco_disconnect [$inst findITerm $pin]
+  [$inst findITerm $pin] disconnect
+  eco_touch $net
 }
 [$one findITerm H] connect $bit_1
 [$zero findITerm L] connect $bit_0
 
 puts "second revision: [llength $::eco_used] spare cells used, [llength $::eco_touched] nets touched"
 
-eco_route M4
+eco_route
 eco_extract 5_route_eco
-set request_pin [get_pins [$realign_gate getName]/Y]
-report_checks -path_delay max -to [get_pins u_read_ctrl.*/D] -through $request_pin -format full_clock_expanded -digits 1
-report_checks -path_delay min -through $request_pin -format full_clock_expanded -digits 1
+report_checks -path_delay max -to [get_pins u_read_ctrl.*/D] -through [get_nets eco_realign_request] \
+  -format full_clock_expanded -digits 1
+report_checks -path_delay min -through [get_nets eco_realign_request] -format full_clock_expanded -digits 1
 write_db $::env(RESULTS_DIR)/5_route.odb

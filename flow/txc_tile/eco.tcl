@@ -85,7 +85,7 @@ eco_spare status_keep AND2 [list A $none_overrun B $held_low] [list Y $keep_low]
 
 puts "second revision: [llength $::eco_used] spare cells used, [llength $::eco_touched] nets touched"
 
-eco_route M4
+eco_route
 eco_extract 5_route_eco
 foreach endpoint {adv_ready_out* sts_overrun*} {
   report_checks -path_delay max -to [get_pins $endpoint/D] -format full_clock_expanded -digits 1
