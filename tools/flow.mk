@@ -516,7 +516,7 @@ synth-top-eco: $(TOP_ECO_SYNTH).inputs.sha1
 
 # tile: edits, placement of the new cells and their routes on the signed-off layout, then the stock finish
 ORFS_TILE_ECO = $(ORFS_TILE) FLOW_VARIANT=eco
-ECO_EDIT_FLOW := flow/common/eco_edit.tcl flow/common/eco_wires.tcl flow/common/eco_scratch.tcl flow/common/constraints.tcl
+ECO_EDIT_FLOW := flow/common/eco_edit.tcl flow/common/constraints.tcl
 
 $(TILE_ECO_RESULTS)/edit.stamp: $(TILE_RESULTS)/finish.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/5_route.sdc $(TILE_CONFIG) $(TILE_SDC) \
