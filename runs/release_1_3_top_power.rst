@@ -69,5 +69,6 @@ Sign-off's function checks pass with mutants at 96.7% (29 of 30, the survivor a 
 The second revision's patches apply unchanged, and its bench passes in sign-off's bench check.
 On build p1 sign-off's equivalence check passes (with ``scan_en`` at 0), the floorplan and scan check and the scan shift simulation pass, and both spare flops are on an ungated ``clk`` leaf (``clknet_leaf_77_clk``).
 
-The release 1.2 and 1.3 RTL were not yet run in lockstep, so port bits that the bench ignores rest on the enables above, each of which covers every change of its registers.
+The lockstep comparison of the base revision (``make lockstep`` at d7a6cf2 against f0e9f34) passes on all 25 runs, with no differing output bit in any cycle.
+The second revision's lockstep run (``make lockstep REVISION=eco``) was stopped from outside during its first build and has not been run to the end.
 Build p1 keeps release 1.2's tile, and the second revision was not laid out on it.
