@@ -83,4 +83,18 @@ i4     decoder isolation and status gates              39.167          11.5 / 5.
 i3 missed the closing check's hold margin on decoder capture registers of flow 1 (``dec_msg_data1[408]`` into ``u_decoder_if.msg_data[922]``, +4.5 ps at the fast corner) through four rounds.
 Its routed hold sessions found no register below their own 7 ps margin there, so neither the hold repair nor the flop swap acted: the session that loads both corners timed those inputs more than 2.5 ps better than the closing check, which loads the fast corner alone.
 Why the two differ there was not traced; the check of the specification's constraints in one session a corner is the one that sign-off repeats.
-i4 met both margins in the first round, and it is the release's layout: the top's own cells take 39.167 mW (release 1.2: 42.093 mW), with 46,912 placed cells (44,966) because of the 1,028 gates that hold the decoder words at 0 between valid words.
+i4 met both margins in the first round: the top's own cells take 39.167 mW (release 1.2: 42.093 mW), with 46,912 placed cells (44,966) because of the 1,028 gates that hold the decoder words at 0 between valid words.
+
+The lockstep comparison of i4's RTL then failed in the tile run ``drift``: from cycle 1,181 on, ``adv_ready_out`` and ``rd_data`` left release 1.2's, while the tile bench still passed.
+Run on the tile alone, the RTL without the setting registers' gate passed the same comparison, and with the deskew pointers' gates alone it passed as well, so the setting registers went back to a plain load in every cycle (commit f538320); why their gate changed the ports was not traced.
+i5 is that RTL, laid out again at both levels (``make views-tile``, ``views-top`` and ``handoff-eco`` at 8 threads):
+
+=====  ==============================================  ==============  ==============  =============
+Build  Level                                           Power mW        Closing setup   Placed cells
+                                                                       / hold ps
+=====  ==============================================  ==============  ==============  =============
+i5     tile                                            47.109          13.6 / 7.9      18,479
+i5     top                                             see below       11.8 / 7.1      see below
+=====  ==============================================  ==============  ==============  =============
+
+i5 is the release's layout (run record "Release 1.3").
