@@ -96,3 +96,6 @@ foreach target [lreverse $placed] {
   place_pin -pin_name [lindex $target 1] -layer M7 -location [list $x 0] -force_to_die_boundary
   set next $x
 }
+
+# revision tie cells, before the floorplan's tie repair
+source [file join [file dirname [file normalize [info script]]] revision_ties.tcl]
