@@ -296,7 +296,8 @@ $(TOP_RESULTS)/netlist.inputs.sha1: $(TOP_RESULTS)/netlist.stamp
 # Every top stage times the tiles through their timing models, so each one reads them.
 $(TOP_RESULTS)/floorplan.stamp: $(TOP_RESULTS)/netlist.inputs.sha1 $(TILE_VIEWS).inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TOP_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc) $(TOP_CONFIG) $(TILE_VIEW_FILES) \
-	  flow/perak_txc/pins.tcl flow/perak_txc/tiles.tcl flow/perak_txc/tile_sites.tcl flow/perak_txc/pdn.tcl \
+	  flow/perak_txc/pins.tcl flow/perak_txc/revision_ties.tcl flow/perak_txc/tiles.tcl flow/perak_txc/tile_sites.tcl \
+	  flow/perak_txc/pdn.tcl \
 	  tools/layout_settings.tcl $(FLOORPLAN_FLOW),$(LAYOUT_SETTINGS), \
 	  $(addprefix $(TOP_RESULTS)/,2_floorplan.odb 2_floorplan.sdc),$(LAYOUT_INSTALLED))
 
