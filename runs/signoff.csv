@@ -31,31 +31,31 @@ perak_txc-eco,synth_cells,18312
 perak_txc-eco,timed_endpoints,55360
 perak_txc-eco,wire_length_um,1.7486e+06
 txc_tile,bench_cycles,2417
-txc_tile,cell_area_um2,2632.04
+txc_tile,cell_area_um2,2581.3
 txc_tile,core_area_um2,6658.28
 txc_tile,die_area_um2,7037.24
 txc_tile,excepted_endpoints,0
 txc_tile,exceptions,4
-txc_tile,hold_slack_ns,0.008372
+txc_tile,hold_slack_ns,0.008176
 txc_tile,period_ns,0.941176
-txc_tile,placed_cells_recorded,18929
-txc_tile,power_mw,48.741
-txc_tile,setup_slack_ns,0.011562
-txc_tile,synth_cells,13299
-txc_tile,timed_endpoints,13330
-txc_tile,wire_length_um,123440
+txc_tile,placed_cells_recorded,18479
+txc_tile,power_mw,47.1093
+txc_tile,setup_slack_ns,0.013648
+txc_tile,synth_cells,13307
+txc_tile,timed_endpoints,13378
+txc_tile,wire_length_um,127774
 txc_tile-eco,bench_cycles,3258
-txc_tile-eco,cell_area_um2,2632.04
+txc_tile-eco,cell_area_um2,2581.3
 txc_tile-eco,core_area_um2,6658.28
 txc_tile-eco,die_area_um2,7037.24
 txc_tile-eco,eco_cells_changed,0
 txc_tile-eco,excepted_endpoints,0
 txc_tile-eco,exceptions,4
-txc_tile-eco,hold_slack_ns,0.008408
+txc_tile-eco,hold_slack_ns,0.009124
 txc_tile-eco,period_ns,0.941176
-txc_tile-eco,placed_cells_recorded,18929
-txc_tile-eco,power_mw,48.8278
-txc_tile-eco,setup_slack_ns,0.011558
-txc_tile-eco,synth_cells,13297
-txc_tile-eco,timed_endpoints,13330
-txc_tile-eco,wire_length_um,123763
+txc_tile-eco,placed_cells_recorded,18479
+txc_tile-eco,power_mw,47.1865
+txc_tile-eco,setup_slack_ns,0.011907
+txc_tile-eco,synth_cells,13349
+txc_tile-eco,timed_endpoints,13378
+txc_tile-eco,wire_length_um,128086
