@@ -282,3 +282,13 @@ A reading of the released layouts and their records raised nine more cases, R17 
      - minor
      - The model's part and the allowance are reported apart, and neither is part of the aim.
      - ``make power-table`` (run record "Power at release 1.2"); the power table of the integration notes on the release build
+   * - R39
+     - Release 1.3's read mux took revision bit 1 on two pins of one gate. The floorplan's tie repair gave the second pin a tie cell of its own, the second revision re-tied only the first, and its top read the ID 0x54584300 in the workload run on the final netlist (scratch build int5).
+     - serious
+     - The revision tie cells and their nets are kept as they are through the tie repair (``flow/perak_txc/revision_ties.tcl``), so that each bit stays one net from one tie cell.
+     - the second revision's bench and power runs on the final netlist (sign-off of ``perak_txc-eco``); run record "Release 1.3 trials"
+   * - R40
+     - A clock gate on the tile's setting registers, with an enable that compared the setting pins with their copies, changed ``adv_ready_out`` and ``rd_data`` against release 1.2 from cycle 1,181 of the tile run ``drift``, while the tile bench passed.
+     - serious
+     - The setting registers load in every cycle again; the deskew pointers' gates, which pass the same comparison, stay. Why the gate changed the ports was not traced.
+     - ``make lockstep`` (both revisions, ``runs/lockstep_1_3.txt``)

@@ -438,6 +438,66 @@ Each run is made by the make target named in its row, and a figure in parenthese
      - 63,059
      - 55%
 
+   * - t2
+     - tile
+     - ``views-tile`` (scratch; hold margin 8 ps after the tree, release 1.2 RTL, run record "Release 1.3 trials")
+     - final
+     - 12.0
+     - 0
+     - 12.9
+     -
+     - 0
+     - 3,741
+     - 56%
+
+   * - i2
+     - tile
+     - ``views-tile`` (scratch; release 1.3 tile RTL with the setting gate)
+     - final
+     - 13.2
+     - 0
+     - 8.6
+     -
+     - 0
+     - 3,770
+     - 57%
+
+   * - i4
+     - top
+     - ``views-top`` (scratch; release 1.3 top RTL on i2's tile)
+     - final
+     - 11.5
+     - 0
+     - 5.8
+     -
+     - 0
+     - 63,061
+     - 55%
+
+   * - i5
+     - tile
+     - ``views-tile`` (scratch; release 1.3 tile RTL)
+     - final
+     - 13.6
+     - 0
+     - 7.9
+     -
+     - 0
+     - 3,739
+     - 56%
+
+   * - i5
+     - top
+     - ``views-top handoff-eco`` (scratch; second revision read a wrong ID, run record "Release 1.3 trials")
+     - final, both revisions
+     - 11.8
+     - 0
+     - 7.1
+     -
+     - 0
+     - 63,084
+     - 55%
+
 Buffers, inverters and hold cells by stage
 ------------------------------------------
 

@@ -97,4 +97,11 @@ i5     tile                                            47.109          13.6 / 7.
 i5     top                                             see below       11.8 / 7.1      see below
 =====  ==============================================  ==============  ==============  =============
 
-i5 is the release's layout (run record "Release 1.3").
+i5's tile passed sign-off in both revisions (``txc_tile`` 28 checks and ``txc_tile-eco`` 29, with ``--record``): setup +13.6 ps and hold +8.2 ps (second revision +11.9 ps and +9.1 ps), 47.109 mW (47.187 mW).
+Its top met the closing check at +11.8 ps and +7.1 ps, and its partial sign-off gave setup +11.5 ps and hold +7.0 ps and its own cells 39.663 mW, with 46,367 placed cells and 7,176 hold cells.
+
+Its second revision failed: the workload run on the top's final netlist read the ID 0x54584300, where the second revision must read 0x54584302.
+Release 1.3's read mux takes revision bit 1 on two pins of one AO32 (``_23829_``, pins A2 and A3), and the floorplan's tie repair had given pin A3 a tie cell of its own (``_23829__23845``), so the second revision's re-tie of the bit's own tie cell reached A2 alone.
+Release 1.2's mux took each revision bit on one pin, so its re-tie reached the whole bit.
+The revision tie cells and their nets are now kept through the tie repair (``flow/perak_txc/revision_ties.tcl``, design review R39); on the top's synthesized database the tie repair then left the bit's net with its three pins, where it had split it before.
+i6 is i5 with that fix, laid out again at the top from its floorplan.
