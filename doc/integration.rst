@@ -96,7 +96,8 @@ Each SRAM counts at its Liberty power plus the specification's 4 mW, and every S
 ===========================  =======  ==================  ==================
 Part                         Count    Base                Second revision
 ===========================  =======  ==================  ==================
-SRAMs (estimate)             32       315.5 mW            315.6 mW
+SRAMs, Liberty model         32       187.5 mW            187.6 mW
+SRAMs, drop allowance        32       128.0 mW            128.0 mW
 Tiles' logic                 8        61.2 mW             61.7 mW
 Tiles' clock network         8        13.2 mW             13.3 mW
 Top's own logic              1        38.8 mW             38.8 mW
@@ -104,7 +105,8 @@ Top's own clock network      1        3.3 mW              3.3 mW
 Block (estimate)                      432.0 mW            432.7 mW
 ===========================  =======  ==================  ==================
 
-These come from ``make power-breakdown LEVEL=perak_txc`` (``REVISION=eco``) on the top's sign-off run.
+These come from ``make power-breakdown LEVEL=perak_txc`` (``REVISION=eco``) on the top's sign-off run of release 1.2, and the split of the SRAMs from ``make power-table`` on release 1.2's layouts built again (run record "Power at release 1.2"); the allowance is the 4 mW that sign-off adds to each macro's model power for the drop analysis.
+Release 1.3's table follows its release build; its scratch build ``int5`` gave 61.3 mW for the tiles' logic and clock and 39.7 mW for the top's own cells (run record "Release 1.3 trials").
 
 Clock insertion
 ~~~~~~~~~~~~~~~
