@@ -525,14 +525,14 @@ The mix covers every gate of the second revision (NAND2, NOR2, AOI22, AND4 and A
 Every input of a cluster is tied to its own TIELO and every output is left open.
 The cells are inserted after global placement, next to an anchor that the script finds by query, and are legalized with the rest of the design and kept from every later repair.
 
-The spares come to about 1% of each level's placed cells, 18,479 in the tile and 46,367 at the top in release 1.3.
+The spares come to about 1% of each level's placed cells, 18,479 in the tile and 47,612 at the top in release 1.3's scratch build int6.
 
 ======  ========================================================  =========  =====
 Level   Clusters                                                  Cells      Share
 ======  ========================================================  =========  =====
 Tile    one at each buffer's write-valid flop (4 x 11), the flag  191        1.03%
         cluster (15), 12 on a regular grid (12 x 11)
-Top     one each at the read control, the register block and      473 gates  1.02%
+Top     one each at the read control, the register block and      473 gates  1.00%
         the decoder interface, 24 in the spine on a grid of 8 x   and 2
         3, 16 in the channels (two in each gap between tiles,     flops
         one in each edge channel), 43 x 11
