@@ -131,13 +131,15 @@ proc eco_spare {name function pins output near {clusters {}} {tap 0}} {
   return $best
 }
 
-# The copy of a net nearest a cell: the net itself or the output of a buffer that it feeds, down its
-# buffer tree. A register's output that crosses the die reaches the change through the buffer nearest it.
+# The copy of a net nearest a cell: the output of a buffer that it feeds, down its buffer tree, or the net
+# itself where it feeds none. A register's output that crosses the die reaches the change through the
+# buffer nearest it. The register's own net is never tapped where a buffer copy exists, because the scan
+# flop drives it weakly: on scratch build int6 the edit's wire on u_regs.overrun_q[2]'s own output took
+# its slew to 0.358 ns, over the 0.32 ns limit.
 proc eco_tap {net inst} {
   lassign [eco_center [list $inst]] x y
-  lassign [eco_center [list [[eco_driver $net] getInst]]] source_x source_y
   set best $net
-  set best_distance [expr {abs($source_x - $x) + abs($source_y - $y)}]
+  set best_distance ""
   set queue [list $net]
   while {[llength $queue]} {
     set current [lindex $queue 0]
@@ -149,7 +151,7 @@ proc eco_tap {net inst} {
       lappend queue $copy
       lassign [eco_center [list $load]] load_x load_y
       set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
-      if {$distance < $best_distance} {
+      if {$best_distance eq "" || $distance < $best_distance} {
         set best $copy
         set best_distance $distance
       }
