@@ -131,24 +131,34 @@ proc eco_spare {name function pins output near {clusters {}} {tap 0}} {
   return $best
 }
 
-# The copy of a net nearest a cell: the output of a buffer that it feeds, down its buffer tree, or the net
-# itself where it feeds none. A register's output that crosses the die reaches the change through the
-# buffer nearest it. The register's own net is never tapped where a buffer copy exists, because the scan
-# flop drives it weakly: on scratch build int6 the edit's wire on u_regs.overrun_q[2]'s own output took
-# its slew to 0.358 ns, over the 0.32 ns limit.
+# The copy of a net nearest a cell: the output of a buffer, or of a pair of inverters, down the net's
+# repeater tree, or the net itself where it has no such copy. A register's output that crosses the die
+# reaches the change through the copy nearest it. The register's own net is never tapped where a copy
+# exists, because the scan flop drives it weakly: on scratch build int6 the edit's wire on
+# u_regs.overrun_q[2]'s own output, whose repair had used a pair of inverters, took its slew to 0.358 ns,
+# over the 0.32 ns limit.
 proc eco_tap {net inst} {
   lassign [eco_center [list $inst]] x y
   set best $net
   set best_distance ""
-  set queue [list $net]
+  set queue [list [list $net 0]]
   while {[llength $queue]} {
-    set current [lindex $queue 0]
+    lassign [lindex $queue 0] current inverted
     set queue [lrange $queue 1 end]
     foreach iterm [$current getITerms] {
       set load [$iterm getInst]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|HB)} [[$load getMaster] getName]]} continue
+      if {![$iterm isInputSignal]} continue
+      set master [[$load getMaster] getName]
+      if {[regexp {^(BUF|HB)} $master]} {
+        set flip $inverted
+      } elseif {[regexp {^INV} $master]} {
+        set flip [expr {!$inverted}]
+      } else {
+        continue
+      }
       set copy [eco_net $load Y]
-      lappend queue $copy
+      lappend queue [list $copy $flip]
+      if {$flip} continue
       lassign [eco_center [list $load]] load_x load_y
       set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
       if {$best_distance eq "" || $distance < $best_distance} {
