@@ -108,4 +108,6 @@ i6 is i5 with that fix, laid out again at the top from its floorplan.
 
 i6 met the closing check at +12.1 ps setup and +7.1 ps hold, with 47,612 placed cells and 7,206 hold cells at the top; its tile is i5's (the same DEFs by md5 in both revisions).
 Its second revision's sign-off (``perak_txc-eco``, full run) then failed ``electrical`` on slew at the slow corner in 4 pins: ``spare_regs_4_and4x1/C`` 0.363 ns and ``rebuffer6693/A`` 0.358 ns against 0.32 ns.
-The edit had tapped ``u_regs.overrun_q[2]`` on the scan flop's own output, which was nearer the spare than any buffer copy of it, and the new wire loaded that weak driver; the edit now takes a buffer copy wherever one exists (``eco_tap``, commit 0437415), and i6's second revision was made again with it.
+The edit had tapped ``u_regs.overrun_q[2]`` on the scan flop's own output, which was nearer the spare than any buffer copy of it, and the new wire loaded that weak driver; the edit now takes a copy of the net wherever one exists (``eco_tap``).
+A first version followed buffers only and changed nothing, because the top's repair had copied that output through a pair of inverters (INVx2 and INVx6); the second follows pairs of inverters too, and the edit then took ``spare_regs_4_and4x1/C`` from the INVx6's output.
+i6's second revision was made again with it; its tile's second revision is the same DEF by md5.
