@@ -141,6 +141,7 @@ Below 25 there are exactly ``SEARCH_OFFSETS`` comparators, fed through one shift
 With a period of whole words the group steps on once a period, and with a drifting period it stays where it is, because the drift carries the marker across the offsets.
 A match makes the lane a candidate, and the next marker is predicted ``P`` bits after the match.
 If the common bits match again at the predicted position and the marker carries a lane number, the lane is locked and reports that lane number.
+A marker is judged 5 cycles after the sixth valid word after the marker's word reaches the tile pin (the seventh at 22 to 24 offsets), and ``sts_lock``, ``sts_marker_err`` and ``sts_lock_lost`` change in that cycle.
 From then on, a down-counter of the bits to the next marker predicts every marker at the last predicted position plus ``P``, and the marker is checked there.
 A check that fails, a marker without a lane number, or a marker whose lane number differs from the locked one, is a marker error.
 ``LOSS_COUNT`` consecutive marker errors drop the lock, and the lane hunts again.
@@ -176,7 +177,7 @@ Bit slip and the lane bus
 
 The lock also aligns its lane.
 Its output word is 25 bits of the lane stream that start ``slip`` bits into a valid word, so the output is the input delayed and shifted by ``slip`` bits.
-When the read control arms the lanes, every locked lane sets ``slip`` at its next predicted marker so that this marker starts at bit 0 of an output word.
+``slip`` resets to 0, and when the read control arms the lanes, every locked lane sets it at its next predicted marker so that this marker starts at bit 0 of an output word.
 The aligned word, its valid and a marker-start flag are registered and driven onto the lane bus.
 The flag is set on the word that holds the first bit of a predicted marker, and only while the lane is locked.
 A lane that is not locked ignores the arm.
@@ -200,19 +201,21 @@ The read control (``txc_read_ctrl``) starts an alignment when every lane is lock
 It then arms all 32 lanes in one cycle.
 The bus flags pass its input register first, so a marker flag on the bus in cycle ``b`` puts the earliest ``cfg_arm`` in cycle ``b + SKEW_WINDOW + 3``.
 Because the arm normally falls in the gap between two periods' markers, every lane sets its slip, and its buffer captures the word address (entry and half) of its marker, in the same marker period.
-When the last lane has captured within ``SKEW_WINDOW`` cycles of the first, the read control starts every lane with its read pointer at its captured word address.
+When the last lane has captured no more than ``SKEW_WINDOW`` cycles after the first, the read control starts every lane with its read pointer at its captured word address.
 Otherwise the attempt ends ``SKEW_WINDOW`` cycles after its first capture, without waiting for the missing lanes' markers.
 The read control then counts a failed alignment, drops the captures and arms again at the next gap.
 ``SKEW_WINDOW`` (reset 192 words, 180 ns) must stay below ``P / 50 - 16`` words, so that the gap exists.
 
 The quiet count looks only backwards, so an arm can also fall just after the first markers of a group.
 That happens when the lanes whose markers have passed were still unlocked, because the marker on which a lane locks is not flagged on the bus, for example when those lanes lock last and on that very marker.
-Those lanes then capture their next marker, a period later, and the attempt ends ``SKEW_WINDOW`` cycles after the first capture.
+It also happens after a REALIGN whose pulse comes 2 to 7 cycles after the group's first marker word is at ``gb_data`` (without valid gaps), because the read control arms on the flags that reached the bus up to the cycle before the pulse, and a lane captures in this period only if its flag is on the bus from 6 cycles after the pulse.
+Those lanes then capture their next marker, a period later, and the attempt fails ``SKEW_WINDOW`` cycles after the first capture and is counted.
 The next arm falls in the following gap and succeeds, so ALIGNED is 1 within two marker periods of the first cycle in which every lane is locked and the lane map is valid, and within two periods of a realign command.
 Correct alignment rests on the window check, which holds while ``SKEW_WINDOW`` stays below half a period, as the rule above ensures.
 
 Flags from before the new slip are ignored for three cycles after an arm.
 With ``cfg_arm`` in cycle ``A``, each buffer passes over marker flags that reach its select register in cycles ``A + 2`` to ``A + 4``, because its lock produced them before it set its slip.
+A buffer captures once for each arm, the first marker that reaches its select register from ``A + 5`` on.
 With the present lock the first marker under the new slip reaches the select register in ``A + 5`` at the earliest.
 The read control ignores the capture flags in cycles ``A`` to ``A + 2``, because a flag cleared by the arm returns through the tile's edge register, the capture flop and the read control's input register.
 The deskew model shows that two cycles are enough at the buffer and three are needed at the read control, so the buffer has one cycle to spare.
@@ -452,7 +455,7 @@ The command is therefore one ``clk`` cycle pulse in the cycle after the next cyc
 Both resets are synchronous and active low.
 Each passes a reset pipe of two registers (``txc_reset_pipe``) on its own clock before it reaches its domain, and ``rst_n`` passes a pin register and a second pipe at the edge of every tile.
 ``rst_n`` alone clears the whole ``clk`` domain: locks, buffers, alignment, removal, merge, output, counters and sticky status.
-The register block keeps its settings, and reads the ``clk`` domain's status at its reset values while ``rst_n`` is low.
+The register block keeps its settings, and reads the ``clk`` domain's status at its reset values while the ``clk`` domain is in reset.
 A command written while the ``clk`` domain is in reset is dropped.
 ``s_axil_aresetn`` alone returns the AXI4-Lite slave and every setting to its reset value and drops ``irq``.
 The datapath keeps running with the settings' reset values, so a lane locked at another marker period loses lock until the period is written again.
@@ -471,7 +474,9 @@ Each tile has four scan chains, and the top eight of its own, so that the top ha
 Every clock gate is a kit ICG cell instantiated through ``txc_clock_gate`` with its test enable on ``test_mode``.
 Synthesis infers none (review finding R4), because an inferred gate would have no test enable and would stop its registers in ``shift``.
 The gates stand at each lock's compare and unique-byte registers, at each buffer's fill, capture, fetch, pack, write, prefetch, read-pointer and read-data registers, at the decoder, merge and output registers of the top, at the tiles' status copies, the lane selects, and the register block's lane event inputs and counters, and at the register clock.
-A gated register with a load condition keeps that condition in its data path as well, because its gate passes every edge in test mode.
+The lock's unique-byte registers, the buffers' fill, capture and fetch pointers, the lane selects and the counters keep their load condition in their data path as well, because their gates pass every edge in test mode.
+The buffers' pack, write, read-pointer, prefetch and read-data registers, the decoder lane registers, the merge buffer and the output registers load at every edge while ``test_mode`` is 1, so the block carries traffic only with ``test_mode`` at 0.
+In test mode the tile's read port, advance flags and ``sts_overrun``, and the top's decoder and mapper outputs, are undefined.
 Every gate of a register that clears in reset is enabled while its reset is asserted.
 The scan flops of ASAP7 invert from scan input to output, so a chain inverts its data at every stage.
 
