@@ -82,7 +82,8 @@ A write takes effect at the ``reg_clk`` edge at which ``bvalid`` rises, and a re
 The response is always OKAY (``bresp`` and ``rresp`` are 0).
 ``wstrb`` enables the bytes of a read-write register.
 CMD, EVENTS and IRQ_ENABLE act only when ``wstrb[0]`` is 1, since all their bits lie in byte 0.
-``rdata`` holds the last read data while ``rvalid`` is 0, and is unknown before the first read.
+``rdata`` holds the last read data while ``rvalid`` is 0.
+It is unknown before the first read, and after a reset of the register domain until the next read, because a read abandoned by the reset can change it.
 
 ``irq`` is the OR of ``EVENTS & IRQ_ENABLE``, registered on ``reg_clk``.
 It rises at the first register clock edge after an enabled event is set and falls at the first register clock edge after the last one is cleared or disabled.
@@ -90,7 +91,7 @@ It rises at the first register clock edge after an enabled event is set and fall
 Registers
 ---------
 
-The register block is at byte addresses 0x000 to 0xFFF, one 32-bit word each four bytes.
+The register block is at byte addresses 0x000 to 0xFFF, one 32-bit word each four bytes, and bits 1:0 of the address are ignored.
 Reserved bits read 0, writes to them and to read-only registers are ignored, and unmapped addresses read 0.
 
 =======  ===================  ====  ===========  ====================================================
@@ -105,7 +106,8 @@ Offset   Name                 Type  Reset        Fields
                                                  written and acts as 1)
 0x014    SKEW_WINDOW          RW    192          bits 8:0, in words
 0x020    STATUS               RO    0            bit 0 ALL_LOCKED, bit 1 MAP_VALID, bit 2 ARMED,
-                                                 bit 3 ALIGNED
+                                                 bit 3 ALIGNED (ARMED and ALIGNED are never 1
+                                                 together)
 0x024    EVENTS               W1C   0            bit 0 LOCK_LOST, bit 1 MARKER_ERROR,
                                                  bit 2 MARKER_DISAGREE, bit 3 LANE_CONFLICT,
                                                  bit 4 DESKEW_FAIL, bit 5 OVERRUN,
@@ -140,6 +142,8 @@ Requests that meet
 Where two requests meet on one register or resource, the outcome is as follows.
 Two writes never meet, because the slave holds one write at a time.
 An event's cycle is the cycle in which it reaches the input of the EVENTS register and the counters, one cycle after the pulse of the unit that raised it (for a tile event, one cycle after its ``sts_*`` pin).
+MARKER_ERROR_COUNT takes a marker error one cycle after EVENTS does, because it registers the sum of the lanes' errors first.
+Its event cycle is therefore one cycle later, and a CLEAR_COUNTERS pulse in the cycle after the error's EVENTS cycle still counts it.
 
 .. list-table::
    :header-rows: 1
@@ -161,8 +165,8 @@ An event's cycle is the cycle in which it reaches the input of the EVENTS regist
      - The captures are cleared and the alignment starts again at the next gap. Neither ALIGN_COUNT nor DESKEW_FAIL_COUNT counts the abandoned attempt.
    * - REALIGN in the cycle in which a lane loses lock, or two lanes lose lock together
      - One realign.
-   * - Two physical lanes report one lane number
-     - LANE_CONFLICT is set, MAP_VALID is 0 and no alignment starts until the numbers are unique again.
+   * - Two locked physical lanes report one lane number
+     - LANE_CONFLICT is set, MAP_VALID is 0 and no alignment starts until the numbers are unique again. Only the numbers of locked lanes are compared.
    * - A lane that is not locked
      - MAP_VALID is 0 and no alignment starts. This sets no event of its own.
    * - Several lanes overrun in one cycle
@@ -273,11 +277,13 @@ rd_marker          out  4       marker flag of each read word, like ``rd_data``
 adv_ready_out      out  2       bit 0: all four lanes can advance next cycle if this one holds;
                                 bit 1: if this one advances
 adv_ready_in       in   16      the flags of all eight tiles, tile ``t`` on bits ``2t+1:2t``
-adv_hold           in   1       the read control holds the advance (an advance flag, not registered)
+adv_hold           in   1       the read control holds the advance (an advance flag, not registered),
+                                1 in reset and from the cycle of ``cfg_realign``, 0 from the cycle of
+                                ``cfg_start``
 cfg_lane_sel       in   20      physical lane of each logical lane, lane ``i`` on bits ``5i+4:5i``
 cfg_period         in   22      marker period in bits
 cfg_loss_count     in   3       consecutive marker errors that drop the lock
-cfg_arm            in   1       pulse: arm every locked lane
+cfg_arm            in   1       pulse: arm every lane whose ``sts_lock`` is 1 in the next cycle
 cfg_start          in   1       pulse: start reading at the captured addresses
 cfg_realign        in   1       pulse: clear read pointers, prefetch and captures
 sts_lock           out  4       physical lane locked
