@@ -156,7 +156,7 @@ The block makes its register clock ``reg_clk`` from ``clk`` with a clock-gate ce
 The AXI4-Lite master must be clocked by that divided clock, and its edges must be balanced with ``clk`` at the block's clock pin, because the 850 ps port budget assumes no skew between them.
 ``reg_phase`` comes from the chip's clock unit as a registered ``clk``-domain signal with 470 ps of the period outside the block.
 
-In ``shift``, ``clk`` runs at 100 MHz and ``test_mode`` makes every clock gate pass every edge, so ``reg_clk`` equals ``clk`` and ``reg_phase`` is ignored.
+In ``shift``, ``clk`` runs at 100 MHz and ``test_mode`` makes every clock gate pass every edge, so ``reg_clk`` equals ``clk``, while ``reg_phase`` still gates the command pulses.
 
 Resets
 ------
