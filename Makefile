@@ -128,8 +128,8 @@ $(ECO_DESIGNS:.json=.inputs.sha1): $(BUILD)/eco/designs/%.inputs.sha1: $(BUILD)/
 
 eco-designs: $(ECO_DESIGNS:.json=.inputs.sha1)
 
-# directed tests of the review cases, outside the sign-off bench
-ci-tests: test-review
+# directed tests of the review cases, outside the sign-off bench, and the four-state check of both revisions
+ci-tests: test-review sim-xcheck sim-xcheck-eco sim-xcheck-selftest
 
 # sign-off of both levels and both revisions from the layouts, with the project's own checks
 SIGNOFF_FLAGS ?=
@@ -149,7 +149,8 @@ signoff-eco: signoff-layouts
 	$(call SIGNOFF_RUN,txc_tile-eco)
 	$(call SIGNOFF_RUN,perak_txc-eco)
 
-signoff: signoff-base signoff-eco
+# The four-state check needs no layout, so it runs first and a failure stops the sign-off before the layouts.
+signoff: sim-xcheck sim-xcheck-eco signoff-base signoff-eco
 	$(MAKE) -j1 --no-print-directory checks LEVEL=txc_tile
 	$(MAKE) -j1 --no-print-directory checks LEVEL=perak_txc
 	$(MAKE) -j1 --no-print-directory check-ir-top
