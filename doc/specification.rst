@@ -761,6 +761,15 @@ tile runs               ``drift``, ``flat``, ``phases`` and ``standard`` (the st
 
 Every run judges ``dec_lane_data{f}``, ``dec_lane_sync{f}``, ``dec_lane_offset{f}`` and ``map_data`` in every cycle, valid or not, including the cycles in which other decoder checks are suspended.
 
+The four-state check (``make sim-xcheck``, and ``sim-xcheck-eco`` for the second revision) runs the top in the four-state simulator for about 3,800 cycles.
+Both resets are held for 32 cycles with every gearbox, decoder and AXI4-Lite input unknown.
+From the 24th cycle of reset on, ``map_valid``, ``dec_lane_valid{f}``, ``dec_lane_sync{f}``, ``dec_lane_offset{f}``, ``irq`` and the AXI4-Lite ready and valid outputs must be known in every cycle, and so must ``bresp`` with ``bvalid`` and ``rresp`` and ``rdata`` with ``rvalid``.
+The data outputs are not reset and are not judged.
+After the reset the bench writes a marker period of 2,720 bits (``N = 8``), a ``SKEW_WINDOW`` of 24 words and a ``LOSS_COUNT`` of 3, and drives 32 lanes with markers, up to 16 words of skew and valid gaps, while the reference model's decoders return the message words.
+The run fails unless every lane locks, STATUS reads ALIGNED before and after a REALIGN in traffic, and at least 2,500 decoder words, 20 of them with sync and 10 with a nonzero offset, and 6,000 mapper blocks are seen.
+Every register is read during traffic.
+``make sim-xcheck-selftest`` drives one gearbox valid unknown for a cycle in traffic and passes only when the check fails on an unknown control output.
+
 The RTL runs of ``make sim``, ``sim-tile`` and ``test-review`` also carry assertions bound into ``txc_lane_lock`` and ``txc_read_ctrl`` (``tb/txc_index_checks.sv``).
 They check at every edge after a reset that ``match[compare_shift]`` and ``marker_period[period_bit]`` index within range, since a read past either vector's end gives x.
 Sign-off's runs do not carry them, because its bench may not reach inside the design.
