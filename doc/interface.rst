@@ -134,7 +134,10 @@ MAP_VALID is updated at the end of every 32-cycle scan of the lane numbers, and 
 The commands (REALIGN, CLEAR_COUNTERS and the clearing of EVENTS bits) reach the ``clk`` domain as a one-cycle pulse.
 The pulse is 1 in the ``clk`` cycle that begins at the first register clock edge after the edge at which the write takes effect.
 A change of MARKER_PERIOD, LOCK_CFG or SKEW_WINDOW reaches the lanes through the registers at the tile edge a few cycles after the write, so software changes them while the lanes hunt or before a REALIGN.
-A lane that is locked when MARKER_PERIOD changes finds its next markers missing, loses lock after LOSS_COUNT of them, and hunts again at the new period.
+A lane that is a candidate when MARKER_PERIOD changes hunts again.
+A lane that is locked expects its next marker one new period after its last one. It loses lock at once if that place has already passed, and after LOSS_COUNT missing markers if its markers are not at the new period, and then hunts again at the new period.
+The drift of ``dec_lane_offset{f}`` follows the new period from the next start.
+A write that leaves MARKER_PERIOD at its value changes nothing.
 
 Requests that meet
 ------------------
@@ -237,7 +240,7 @@ It keeps the settings, so the lanes lock again at the programmed period.
 
 A reset of the register domain alone returns every setting to its reset value and drops ``irq``.
 A write or read in progress is abandoned without a response.
-The datapath keeps running with the settings' reset values.
+The datapath keeps running with the settings' reset values, so a lane locked at another marker period loses lock if one of its markers passes before MARKER_PERIOD is written again, and then locks again at the period written.
 
 After ``s_axil_aresetn`` rises, the ready outputs are 0 until the third register clock edge at which it is sampled 1, and rise after that edge.
 An access offered in the first cycle after the reset is therefore accepted at the fourth edge and then completes as usual.

@@ -145,11 +145,17 @@ A marker is judged 5 cycles after the sixth valid word after the marker's word r
 From then on, a down-counter of the bits to the next marker predicts every marker at the last predicted position plus ``P``, and the marker is checked there.
 A check that fails, a marker without a lane number, or a marker whose lane number differs from the locked one, is a marker error.
 ``LOSS_COUNT`` consecutive marker errors drop the lock, and the lane hunts again.
+A candidate whose marker fails the check hunts again as well.
+In both cases the lane compares again from the fourth valid word after the word of the predicted marker, so a marker that starts 100 bits or more after the start of that word can make the lane a candidate at once.
+Below 25 offsets the first three of these words are compared at the offsets from the predicted marker's on, and the lattice takes over from the next word.
+A change of ``MARKER_PERIOD`` restarts the search on the lane's next valid word, and a candidate of the old period is dropped.
+A locked lane instead moves its next predicted marker by the change, to ``P`` bits of the new period after the last predicted marker, unless that marker is in the oldest word of its window, in which case the marker after it takes the new period.
+If the moved marker would then lie in the oldest word of the window or before it, it can no longer be checked, and the lane loses its lock at once and hunts at the new period.
+A locked lane whose markers are not at the new period finds them missing and loses its lock after ``LOSS_COUNT`` of them.
 A locked lane loses its lock in no other way.
 The compare registers load only in cycles whose matches can be read: while the lane hunts, in the cycle of the predicted marker word, and in the two cycles before a lookup is evaluated, because tracking can end only after one.
 The unique-byte registers load once a marker period.
 Both are clocked through gates, so the compare registers of a tracking lane are clocked in three cycles a period.
-A change of ``MARKER_PERIOD`` restarts the search on the lane's next valid word.
 The lock itself works down to periods of about 150 bits, so the lower limit of ``MARKER_PERIOD`` is set by the skew window rule below.
 
 Lock time
@@ -241,7 +247,8 @@ Read data and the decoder interface
 An advance moves each lane's word and marker flag into the tile's read-data register, and the top registers it again and drives it to the decoder of its flow.
 ``dec_lane_valid{f}`` is 1 for each word sent, two cycles after the advance that sends it.
 ``dec_lane_sync{f}`` is 1 on the word in which the marker group starts, taken from the marker flag of the flow's logical lane 0, and ``dec_lane_offset{f}`` then gives the bit offset of the marker start in that word (0 in the first period after a start, then ``d`` more each period, modulo 25).
-The read control computes ``d`` from ``MARKER_PERIOD`` one bit a cycle, so it follows a change of the period within 44 cycles.
+The read control reduces ``MARKER_PERIOD`` to ``d`` one bit a cycle, over 22 cycles from each change of the period, arms only once the reduction has ended, and takes ``d`` at the arm.
+``d`` therefore stays that of the period in force at the arm until the next arm, and a change of ``MARKER_PERIOD`` while the block is aligned changes the offsets only from the next start.
 Between valid words ``dec_lane_data{f}`` holds its last value, and ``dec_lane_sync{f}`` and ``dec_lane_offset{f}`` are 0.
 The top compares the 32 marker flags of every valid word and reports a disagreement.
 
@@ -458,7 +465,9 @@ Each passes a reset pipe of two registers (``txc_reset_pipe``) on its own clock 
 The register block keeps its settings, and reads the ``clk`` domain's status at its reset values while the ``clk`` domain is in reset.
 A command written while the ``clk`` domain is in reset is dropped.
 ``s_axil_aresetn`` alone returns the AXI4-Lite slave and every setting to its reset value and drops ``irq``.
-The datapath keeps running with the settings' reset values, so a lane locked at another marker period loses lock until the period is written again.
+The datapath keeps running with the settings' reset values.
+A lane locked at another marker period keeps its lock if the period is written again before its next marker, because its prediction follows both changes.
+Otherwise that marker passes unchecked and unflagged, the lane loses lock when the period is written again, and it locks again at that period.
 No port accepts a transfer while the logic behind it is in reset: the AXI4-Lite ready outputs are 0, and gearbox and decoder words are ignored.
 The interface description gives the cycle at which each port accepts transfers again.
 

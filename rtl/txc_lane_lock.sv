@@ -12,6 +12,8 @@ module txc_lane_lock
 
   input  logic [PERIOD_BITS-1:0] period_less_word,
   input  logic                   period_load,
+  input  logic [PERIOD_BITS:0]   period_change,
+  input  logic [PERIOD_BITS:0]   period_change_less_word,
   input  logic [2:0]             loss_count,
   input  logic                   arm,
 
@@ -95,6 +97,7 @@ module txc_lane_lock
   logic       check_pass;
   logic       um_ready;
   logic       lookup_done;
+  logic       restart;
 
   // predicted marker, counted in bits from the start of the oldest word
   logic [DISTANCE_BITS-1:0] marker_distance;
@@ -102,15 +105,30 @@ module txc_lane_lock
   logic                     marker_in_word;
   logic                     marker_next_in_word;
   logic [4:0]               marker_next_offset;
+  logic                     marker_next_kept;
   logic [3:0]               marker_age;
 
   assign marker_in_word = marker_distance < DISTANCE_BITS'(WORD_BITS);
   assign marker_next_in_word = !marker_in_word && marker_distance < DISTANCE_BITS'(2 * WORD_BITS);
   assign marker_next_offset = 5'(marker_distance[5:0] - 6'(WORD_BITS));
 
+  // A locked lane whose next marker was predicted at the old period moves it by the change of the
+  // period. A marker in the oldest word already has its place, and the next one takes the new period.
+  logic                     revise;
+  logic [DISTANCE_BITS:0]   revised_distance;
+  logic                     revised_passed;
+
+  assign revise = period_load && locked && !marker_in_word;
+  assign revised_distance = {1'b0, marker_distance} + (advance ? {period_change_less_word[PERIOD_BITS], period_change_less_word}
+                                                               : {period_change[PERIOD_BITS], period_change});
+  assign revised_passed = signed'(revised_distance) < signed'((DISTANCE_BITS + 1)'(WORD_BITS));
+  assign marker_next_kept = marker_next_in_word && !revise;
+
   always_comb begin
     if (candidate_set) begin
       marker_distance_next = {1'b0, period_less_word} + DISTANCE_BITS'(signed'(candidate_addend));
+    end else if (revise) begin
+      marker_distance_next = DISTANCE_BITS'(revised_distance);
     end else if (marker_in_word) begin
       marker_distance_next = marker_distance + {1'b0, period_less_word};
     end else begin
@@ -121,17 +139,17 @@ module txc_lane_lock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marker_distance <= '0;
-    end else if (advance || candidate_set) begin
+    end else if (advance || candidate_set || revise) begin
       marker_distance <= marker_distance_next;
     end
   end
 
   // age 0 marks the predicted marker word, ages 2 and 3 the words holding its unique bytes
   always_ff @(posedge clk) begin
-    if (!rst_n || candidate_set) begin
+    if (!rst_n || restart) begin
       marker_age <= '0;
     end else if (advance) begin
-      marker_age <= {marker_age[2:0], marker_next_in_word};
+      marker_age <= {marker_age[2:0], marker_next_kept};
     end
   end
 
@@ -213,7 +231,7 @@ module txc_lane_lock
     if (!rst_n) begin
       shift <= '0;
     end else if (advance) begin
-      if (tracking && marker_next_in_word) begin
+      if (tracking && marker_next_kept) begin
         shift <= marker_next_offset;
       end else if (!tracking) begin
         shift <= search_shift;
@@ -248,7 +266,8 @@ module txc_lane_lock
   end
 
   // The matches are read for a candidate only while tracking is 0 two edges later, and for the check
-  // at the predicted marker. Tracking falls only after a reset or a lookup, so the compare registers
+  // at the predicted marker. Tracking falls only after a reset, a lookup or a change of the period, which
+  // also clears the stages, so the compare registers
   // load while hunting, at the marker word and in the two cycles before an evaluation. The reset term
   // keeps compare_shift in range from the second edge of a reset.
   assign compare_load = !rst_n || window_new && (!tracking || marker_age[0] || um_ready || lookup_done);
@@ -266,7 +285,7 @@ module txc_lane_lock
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || candidate_set) begin
+    if (!rst_n || restart) begin
       compare_valid <= 1'b0;
       compare_marker <= 1'b0;
     end else begin
@@ -309,7 +328,7 @@ module txc_lane_lock
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || candidate_set) begin
+    if (!rst_n || restart) begin
       um_ready <= 1'b0;
     end else begin
       um_ready <= window_new && marker_age[3];
@@ -337,23 +356,23 @@ module txc_lane_lock
     end
   end
 
-  always_ff @(posedge clk) begin
-    reduce_offset <= OFFSET_BITS'(compare_shift) + OFFSET_BITS'(match_index);
-  end
-
   // comparator 0 sits on the predicted marker when the search steps, otherwise the shift picks it
+  // The full search compares the unshifted window, so a match's offset is its index alone, also in
+  // registers that loaded with a predicted marker's shift just before tracking fell.
   if (STEPPED) begin : g_check_first
     always_ff @(posedge clk) begin
+      reduce_offset <= OFFSET_BITS'(compare_shift) + OFFSET_BITS'(match_index);
       reduce_check <= match[0];
     end
   end else begin : g_check_shift
     always_ff @(posedge clk) begin
+      reduce_offset <= OFFSET_BITS'(match_index);
       reduce_check <= match[compare_shift];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || candidate_set) begin
+    if (!rst_n || restart) begin
       reduce_marker <= 1'b0;
       reduce_match <= 1'b0;
     end else begin
@@ -387,7 +406,7 @@ module txc_lane_lock
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || candidate_set) begin
+    if (!rst_n || restart) begin
       lookup_done <= 1'b0;
     end else begin
       lookup_done <= um_ready;
@@ -403,6 +422,7 @@ module txc_lane_lock
   logic [1:0] advances_since;
 
   assign candidate_set = !tracking && reduce_match;
+  assign restart = candidate_set || period_load && !(revise && !revised_passed) && !(locked && marker_in_word);
   assign advances_since = 2'(compare_valid) + 2'(window_new) + 2'(advance);
   assign candidate_addend = 8'(reduce_offset) + 8'(WORD_BITS) - 8'(advances_since) * 8'(WORD_BITS);
 
@@ -427,7 +447,13 @@ module txc_lane_lock
     end else begin
       marker_error <= 1'b0;
       lock_lost <= 1'b0;
-      if (candidate_set) begin
+      // a candidate of the old period is dropped, and so is a lock whose moved marker has passed
+      if (period_load && !locked || revise && revised_passed) begin
+        tracking <= 1'b0;
+        locked <= 1'b0;
+        lock_lost <= locked;
+        errors <= '0;
+      end else if (candidate_set) begin
         tracking <= 1'b1;
         errors <= '0;
       end else if (evaluate && !locked) begin
@@ -459,7 +485,7 @@ module txc_lane_lock
   logic [4:0] slip;
   logic       slip_load;
 
-  assign slip_load = advance && armed && marker_next_in_word;
+  assign slip_load = advance && armed && marker_next_kept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -82,6 +82,7 @@ module txc_read_ctrl
   end
 
   // alignment
+  logic                   drift_ready;
   logic                   lost;
   logic                   gap_found;
   logic [1:0]             blank;
@@ -90,7 +91,7 @@ module txc_read_ctrl
   logic [WINDOW_BITS-1:0] span;
 
   assign lost = realign || !all_locked;
-  assign gap_found = all_locked && map_valid && quiet >= skew_window;
+  assign gap_found = all_locked && map_valid && quiet >= skew_window && drift_ready;
   assign span = window_open ? window : '0;
 
   always_ff @(posedge clk) begin
@@ -152,29 +153,47 @@ module txc_read_ctrl
   end
 
   // marker drift per period
-  // P mod 25 is reduced one bit of the period a cycle, most significant first, so it settles within 44
-  // cycles of a change of the period.
-  logic [4:0] period_bit;
-  logic [4:0] remainder;
-  logic [5:0] doubled;
-  logic [4:0] reduced;
-  logic [4:0] drift;
+  // P mod 25 is reduced one bit of the period a cycle, most significant first. A change of the period
+  // restarts it, so no result mixes two periods, and the arm waits for it. The offsets take the drift at
+  // the arm, so that the groups read until a change of the period stops the reading keep the old one.
+  logic [PERIOD_BITS-1:0] period_seen;
+  logic                   period_change;
+  logic [4:0]             period_bit;
+  logic [4:0]             remainder;
+  logic [5:0]             doubled;
+  logic [4:0]             reduced;
+  logic [4:0]             drift_next;
+  logic [4:0]             drift;
 
+  assign period_change = marker_period != period_seen;
   assign doubled = {remainder, marker_period[period_bit]};
   assign reduced = doubled >= 6'd25 ? 5'(doubled - 6'd25) : doubled[4:0];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    period_seen <= marker_period;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || period_change) begin
       period_bit <= 5'(PERIOD_BITS - 1);
       remainder <= '0;
-      drift <= '0;
-    end else if (period_bit == '0) begin
-      period_bit <= 5'(PERIOD_BITS - 1);
-      remainder <= '0;
-      drift <= reduced;
-    end else begin
-      period_bit <= period_bit - 1'b1;
+      drift_ready <= 1'b0;
+    end else if (!drift_ready) begin
       remainder <= reduced;
+      if (period_bit == '0) begin
+        drift_next <= reduced;
+        drift_ready <= 1'b1;
+      end else begin
+        period_bit <= period_bit - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drift <= '0;
+    end else if (cfg_arm) begin
+      drift <= drift_next;
     end
   end
 

@@ -83,15 +83,19 @@ module txc_tile
     end
   end
 
-  // period less one word, shared by the four locks
+  // period less one word and its last change, shared by the four locks
   logic [PERIOD_BITS-1:0] period_less_word;
   logic [PERIOD_BITS-1:0] period_less_word_next;
   logic                   period_load;
+  logic [PERIOD_BITS:0]   period_change;
+  logic [PERIOD_BITS:0]   period_change_less_word;
 
   assign period_less_word_next = period_q - PERIOD_BITS'(WORD_BITS);
 
   always_ff @(posedge clk) begin
     period_less_word <= period_less_word_next;
+    period_change <= {1'b0, period_less_word_next} - {1'b0, period_less_word};
+    period_change_less_word <= {1'b0, period_less_word_next} - {1'b0, period_less_word} - (PERIOD_BITS + 1)'(WORD_BITS);
   end
 
   always_ff @(posedge clk) begin
@@ -112,6 +116,8 @@ module txc_tile
       .gb_valid         (gb_valid[lane]),
       .period_less_word (period_less_word),
       .period_load      (period_load),
+      .period_change    (period_change),
+      .period_change_less_word (period_change_less_word),
       .loss_count       (loss_count_q),
       .arm              (arm_q),
       .out_data         (bus_out_data[WORD_BITS*lane+:WORD_BITS]),
