@@ -860,6 +860,12 @@ module txc_review_tb;
     reg_write(CMD, 32'h2);
     expect_reg(DISAGREE_COUNT, 0, "DISAGREE_COUNT cleared from saturation");
 
+    // With the flags apart one flow can see a sync that the other does not, so the models' epoch numbers
+    // are brought together before the next start, which the mapper model matches by number.
+    if (decoders[0].epoch < decoders[1].epoch)
+      decoders[0].epoch = decoders[1].epoch;
+    else
+      decoders[1].epoch = decoders[0].epoch;
     reg_write(MARKER_PERIOD, period_bits);
     wait_count(ALIGN_COUNT, 1, "alignment with the period written back");
     wait_cycles(50);
