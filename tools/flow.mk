@@ -182,14 +182,19 @@ $(TILE_RESULTS)/global_route.inputs.sha1: $(TILE_RESULTS)/global_route.stamp
 	$(ORFS_TILE) do-5_1_grt
 	cp $< $@
 
+# The tile's hold sessions may swap a lane select register below the hold margin to a stronger scan flop
+# as well (flow/common/hold_flops.tcl): the register's mux takes every lane's bus pin, so a delay at its
+# input that mends one pin's hold takes the setup of another's.
+TILE_HOLD_FLOPS := HOLD_FLOP_CELL=SDFHx4_ASAP7_75t_R HOLD_FLOP_FROM=SDFHx1_ASAP7_75t_R,SDFHx2_ASAP7_75t_R,SDFHx3_ASAP7_75t_R
+
 $(TILE_RESULTS)/route.stamp: $(TILE_RESULTS)/global_route.inputs.sha1 FORCE
 	+@$(call stage_stamp,$(addprefix $(TILE_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide) $(TILE_CONFIG) $(TILE_SDC) \
-	  $(ROUTE_FLOW),$(LAYOUT_SETTINGS) ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS) CLOSING_ROUNDS=$(CLOSING_ROUNDS), \
+	  $(ROUTE_FLOW),$(LAYOUT_SETTINGS) ROUTED_HOLD_ARGS=$(ROUTED_HOLD_ARGS) $(TILE_HOLD_FLOPS) CLOSING_ROUNDS=$(CLOSING_ROUNDS), \
 	  $(addprefix $(TILE_RESULTS)/,5_route.odb 5_route.sdc 5_2_route.spef),$(LAYOUT_INSTALLED))
 
 $(TILE_RESULTS)/route.inputs.sha1: $(TILE_RESULTS)/route.stamp
 	$(ORFS_TILE) do-5_2_route
-	$(call routed_closing,$(ORFS_TILE),$(TILE_RESULTS),)
+	$(call routed_closing,$(ORFS_TILE) $(TILE_HOLD_FLOPS),$(TILE_RESULTS),)
 	$(ORFS_TILE) do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $< $@
 
