@@ -135,7 +135,8 @@ The commands (REALIGN, CLEAR_COUNTERS and the clearing of EVENTS bits) reach the
 The pulse is 1 in the ``clk`` cycle that begins at the first register clock edge after the edge at which the write takes effect.
 A change of MARKER_PERIOD, LOCK_CFG or SKEW_WINDOW reaches the lanes through the registers at the tile edge a few cycles after the write, so software changes them while the lanes hunt or before a REALIGN.
 A lane that is a candidate when MARKER_PERIOD changes hunts again.
-A lane that is locked expects its next marker one new period after its last one. It loses lock at once if that place has already passed, and after LOSS_COUNT missing markers if its markers are not at the new period, and then hunts again at the new period.
+A lane that is locked keeps its lock while its markers follow the new period (the specification's "Lane lock" gives the rule).
+If they do not, it loses lock after LOSS_COUNT missing markers, or at once where the change moved its next marker later and no marker is found at the old place, and then hunts at the new period.
 The drift of ``dec_lane_offset{f}`` follows the new period from the next start.
 A write that leaves MARKER_PERIOD at its value changes nothing.
 
@@ -240,7 +241,7 @@ It keeps the settings, so the lanes lock again at the programmed period.
 
 A reset of the register domain alone returns every setting to its reset value and drops ``irq``.
 A write or read in progress is abandoned without a response.
-The datapath keeps running with the settings' reset values, so a lane locked at another marker period loses lock if one of its markers passes before MARKER_PERIOD is written again, and then locks again at the period written.
+The datapath keeps running with the settings' reset values, so a lane locked at another marker period keeps its lock only if MARKER_PERIOD is written again before its second marker after the reset, and otherwise loses it and locks again at the period written.
 
 After ``s_axil_aresetn`` rises, the ready outputs are 0 until the third register clock edge at which it is sampled 1, and rise after that edge.
 An access offered in the first cycle after the reset is therefore accepted at the fourth edge and then completes as usual.

@@ -149,9 +149,13 @@ A candidate whose marker fails the check hunts again as well.
 In both cases the lane compares again from the fourth valid word after the word of the predicted marker, so a marker that starts 100 bits or more after the start of that word can make the lane a candidate at once.
 Below 25 offsets the first three of these words are compared at the offsets from the predicted marker's on, and the lattice takes over from the next word.
 A change of ``MARKER_PERIOD`` restarts the search on the lane's next valid word, and a candidate of the old period is dropped.
-A locked lane instead moves its next predicted marker by the change, to ``P`` bits of the new period after the last predicted marker, unless that marker is in the oldest word of its window, in which case the marker after it takes the new period.
-If the moved marker would then lie in the oldest word of the window or before it, it can no longer be checked, and the lane loses its lock at once and hunts at the new period.
-A locked lane whose markers are not at the new period finds them missing and loses its lock after ``LOSS_COUNT`` of them.
+A locked lane keeps its lock, and its next predicted marker follows the change unless that marker is already in the oldest word of the window, in which case the marker after it takes the new period.
+A change that brings the next marker earlier moves it to ``P`` bits of the new period after the last predicted marker.
+If it would then lie in the oldest word of the window or before it, it can no longer be checked, and the lane loses its lock at once and hunts at the new period.
+A change that would move the next marker later leaves it where it is, to be checked there as a probe, and the marker after the probe is predicted at the period then in force.
+The difference is carried to the next change until the probe, so a period written back before the probe leaves the prediction as it was.
+A probe that fails its check drops the lock at once, since the markers have moved, and an armed lane sets its slip at the marker after a probe, never at the probe.
+A locked lane whose markers are not at the new period otherwise loses its lock after ``LOSS_COUNT`` missing markers.
 A locked lane loses its lock in no other way.
 The compare registers load only in cycles whose matches can be read: while the lane hunts, in the cycle of the predicted marker word, and in the two cycles before a lookup is evaluated, because tracking can end only after one.
 The unique-byte registers load once a marker period.
@@ -466,8 +470,7 @@ The register block keeps its settings, and reads the ``clk`` domain's status at 
 A command written while the ``clk`` domain is in reset is dropped.
 ``s_axil_aresetn`` alone returns the AXI4-Lite slave and every setting to its reset value and drops ``irq``.
 The datapath keeps running with the settings' reset values.
-A lane locked at another marker period keeps its lock if the period is written again before its next marker, because its prediction follows both changes.
-Otherwise that marker passes unchecked and unflagged, the lane loses lock when the period is written again, and it locks again at that period.
+A lane locked at another marker period checks its next marker where it predicted it and predicts the one after at the reset value, so it keeps its lock if the period is written again before that second marker, and otherwise loses it and locks again at the period written.
 No port accepts a transfer while the logic behind it is in reset: the AXI4-Lite ready outputs are 0, and gearbox and decoder words are ignored.
 The interface description gives the cycle at which each port accepts transfers again.
 

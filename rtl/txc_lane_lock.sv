@@ -112,17 +112,41 @@ module txc_lane_lock
   assign marker_next_in_word = !marker_in_word && marker_distance < DISTANCE_BITS'(2 * WORD_BITS);
   assign marker_next_offset = 5'(marker_distance[5:0] - 6'(WORD_BITS));
 
-  // A locked lane whose next marker was predicted at the old period moves it by the change of the
-  // period. A marker in the oldest word already has its place, and the next one takes the new period.
+  // A change of the period moves a locked lane's next marker to the new period after the last one when
+  // that brings it earlier. One that would move it later leaves it to be checked where it is, as a probe,
+  // and the difference is kept and added to the next change, so that a period written back before the
+  // marker leaves the prediction as it was. The marker after a probe takes the period then in force. A
+  // marker in the oldest word already has its place, and the next one takes the new period.
+  logic                     revise_due;
   logic                     revise;
+  logic                     keep;
+  logic                     stale;
+  logic                     total_zero;
+  logic [PERIOD_BITS:0]     kept_change;
+  logic [PERIOD_BITS:0]     total_change;
+  logic [PERIOD_BITS:0]     total_change_less_word;
   logic [DISTANCE_BITS:0]   revised_distance;
   logic                     revised_passed;
 
-  assign revise = period_load && locked && !marker_in_word;
-  assign revised_distance = {1'b0, marker_distance} + (advance ? {period_change_less_word[PERIOD_BITS], period_change_less_word}
-                                                               : {period_change[PERIOD_BITS], period_change});
+  assign revise_due = period_load && locked && !marker_in_word;
+  assign total_change = kept_change + period_change;
+  assign total_change_less_word = kept_change + period_change_less_word;
+  assign total_zero = total_change == '0;
+  assign keep = revise_due && !total_change[PERIOD_BITS] && !total_zero;
+  assign revise = revise_due && total_change[PERIOD_BITS];
+  assign stale = kept_change != '0;
+  assign revised_distance = {1'b0, marker_distance} + (advance ? {total_change_less_word[PERIOD_BITS], total_change_less_word}
+                                                               : {total_change[PERIOD_BITS], total_change});
   assign revised_passed = signed'(revised_distance) < signed'((DISTANCE_BITS + 1)'(WORD_BITS));
   assign marker_next_kept = marker_next_in_word && !revise;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !locked || revise || revise_due && total_zero || advance && marker_in_word) begin
+      kept_change <= '0;
+    end else if (keep) begin
+      kept_change <= total_change;
+    end
+  end
 
   always_comb begin
     if (candidate_set) begin
@@ -145,11 +169,15 @@ module txc_lane_lock
   end
 
   // age 0 marks the predicted marker word, ages 2 and 3 the words holding its unique bytes
+  logic [3:0] probe_age;
+
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       marker_age <= '0;
+      probe_age <= '0;
     end else if (advance) begin
       marker_age <= {marker_age[2:0], marker_next_kept};
+      probe_age <= {probe_age[2:0], marker_next_kept && (stale || keep)};
     end
   end
 
@@ -327,11 +355,15 @@ module txc_lane_lock
     end
   end
 
+  logic probe_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       um_ready <= 1'b0;
+      probe_ready <= 1'b0;
     end else begin
       um_ready <= window_new && marker_age[3];
+      probe_ready <= window_new && probe_age[3];
     end
   end
 
@@ -405,11 +437,15 @@ module txc_lane_lock
     lookup_number <= lane_number;
   end
 
+  logic probe_done;
+
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       lookup_done <= 1'b0;
+      probe_done <= 1'b0;
     end else begin
       lookup_done <= um_ready;
+      probe_done <= probe_ready;
     end
   end
 
@@ -422,7 +458,7 @@ module txc_lane_lock
   logic [1:0] advances_since;
 
   assign candidate_set = !tracking && reduce_match;
-  assign restart = candidate_set || period_load && !(revise && !revised_passed) && !(locked && marker_in_word);
+  assign restart = candidate_set || period_load && (!locked || revise && revised_passed);
   assign advances_since = 2'(compare_valid) + 2'(window_new) + 2'(advance);
   assign candidate_addend = 8'(reduce_offset) + 8'(WORD_BITS) - 8'(advances_since) * 8'(WORD_BITS);
 
@@ -466,7 +502,7 @@ module txc_lane_lock
         errors <= '0;
       end else if (evaluate) begin
         marker_error <= 1'b1;
-        if (loss_reached) begin
+        if (loss_reached || probe_done) begin
           tracking <= 1'b0;
           locked <= 1'b0;
           lock_lost <= 1'b1;
@@ -485,7 +521,7 @@ module txc_lane_lock
   logic [4:0] slip;
   logic       slip_load;
 
-  assign slip_load = advance && armed && marker_next_kept;
+  assign slip_load = advance && armed && marker_next_kept && !(stale || keep);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
