@@ -12,15 +12,21 @@ verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-s
   -GSEARCH_OFFSETS=5 --top-module txc_search_tb --Mdir "$out/obj" -o search \
   "${cells[@]}" "${rtl[@]}" model/txc_model_pkg.sv tb/txc_bench_pkg.sv tb/txc_index_checks.sv tests/txc_search_tb.sv > "$out/build.log" 2>&1
 
-# drifting and steady periods
+# drifting and steady periods, or a period change while the lanes hold candidates
+if [ "${1:-}" = change ]; then
+  runs=("+period=1700 +from_period=2785280")
+else
+  runs=("+period=12580" "+period=11900")
+fi
 status=0
-for period in 12580 11900; do
-  "$out/obj/search" +period=$period > "$out/period_$period.log" 2>&1 || true
-  grep -E '^(ERROR|SEARCH_OFFSETS)' "$out/period_$period.log" || true
-  if grep -q '^SEARCH PASS' "$out/period_$period.log"; then
-    echo "period $period: pass"
+for run in "${runs[@]}"; do
+  name=$(echo "$run" | tr -d '+' | tr ' =' '__')
+  "$out/obj/search" $run > "$out/$name.log" 2>&1 || true
+  grep -E '^(ERROR|SEARCH_OFFSETS)' "$out/$name.log" || true
+  if grep -q '^SEARCH PASS' "$out/$name.log"; then
+    echo "${name//_/ }: pass"
   else
-    echo "period $period: FAIL (see $out/period_$period.log)"
+    echo "${name//_/ }: FAIL (see $out/$name.log)"
     status=1
   fi
 done

@@ -60,6 +60,8 @@ module txc_search_tb #(
   gearbox source;
   draw random;
   int period_bits;
+  int from_period = 0;
+  int rounds = 7;
   int cases = 0;
   int slowest = 0;
 
@@ -85,7 +87,6 @@ module txc_search_tb #(
     int marker;
     int words;
     int periods;
-    bit [3:0] done;
 
     @(negedge clk);
     rst_n = 0;
@@ -110,6 +111,11 @@ module txc_search_tb #(
       source.up[i] = 1;
     end
 
+    wait_locks(phases, deadline, periods);
+  endtask
+
+  task automatic wait_locks(int phases [4], longint deadline [4], int periods);
+    bit [3:0] done;
     done = '0;
     while (done != 4'hF) begin
       @(negedge clk);
@@ -131,6 +137,57 @@ module txc_search_tb #(
     end
   endtask
 
+  // Every lane takes its first marker, at an offset of the first search group, while cfg_period holds
+  // from_period, and the period changes while the lanes hold those candidates. The bound then counts from
+  // the lane's first valid word after the change, taken here as the word at the pin four cycles on.
+  task automatic run_change(int phases [4], int round);
+    longint start [4];
+    longint deadline [4];
+    longint restart;
+    longint first;
+    int words;
+    int periods;
+    bit waiting;
+
+    @(negedge clk);
+    rst_n = 0;
+    cfg_period = 22'(from_period);
+    for (int i = 0; i < 4; i++) begin
+      source.up[i] = 0;
+      source.lane_of[i] = (5 * round + 9 * i + 2) % LANES;
+    end
+    repeat (4) @(negedge clk);
+    rst_n = 1;
+    repeat (4) @(negedge clk);
+
+    for (int i = 0; i < 4; i++) begin
+      words = 4 + random.below(20);
+      start[i] = longint'(period_bits) - phases[i] - WORD_BITS * words;
+      source.origin = 0;
+      source.words[i] = 0;
+      source.delay[i] = -start[i];
+      source.up[i] = 1;
+    end
+    waiting = 1;
+    while (waiting) begin
+      @(negedge clk);
+      waiting = 0;
+      for (int i = 0; i < 4; i++)
+        waiting |= source.position(i) < period_bits + MARKER_BITS + 8 * WORD_BITS;
+    end
+    if (sts_lock != 0)
+      report_error($sformatf("lanes 0x%01h locked on one marker", sts_lock));
+
+    cfg_period = 22'(period_bits);
+    periods = lock_periods(SEARCH_OFFSETS);
+    for (int i = 0; i < 4; i++) begin
+      restart = source.position(i) + 4 * WORD_BITS;
+      first = (restart + period_bits - 1) / period_bits;
+      deadline[i] = cycle + 4 + ((first + periods) * period_bits - 1 - restart) / WORD_BITS + 8;
+    end
+    wait_locks(phases, deadline, periods);
+  endtask
+
   initial begin
     int phases [4];
     if (!$value$plusargs("period=%d", period_bits))
@@ -142,15 +199,27 @@ module txc_search_tb #(
     cfg_period = 22'(period_bits);
     slowest = 1 << 30;
 
-    for (int round = 0; round < 7; round++) begin
+    void'($value$plusargs("from_period=%d", from_period));
+    if (from_period != 0)
+      rounds = 5;
+
+    for (int round = 0; round < rounds; round++) begin
+      if (from_period != 0) begin
+        for (int i = 0; i < 4; i++)
+          phases[i] = (4 * round + i) % SEARCH_OFFSETS;
+        run_change(phases, round);
+        continue;
+      end
       for (int i = 0; i < 4; i++)
         phases[i] = (4 * round + i) % WORD_BITS;
       run_round(phases, round);
     end
 
+    if (from_period != 0)
+      $display("period changed from %0d bits with candidates held", from_period);
     $display("SEARCH_OFFSETS %0d, period %0d bits (drift %0d): %0d lanes locked, closest to the bound by %0d cycles",
              SEARCH_OFFSETS, period_bits, period_drift(period_bits), cases, slowest);
-    if (error_count != 0 || cases != 28)
+    if (error_count != 0 || cases != 4 * rounds)
       $display("SEARCH FAIL");
     else
       $display("SEARCH PASS");
