@@ -74,6 +74,7 @@ ECO_SRC := $(BUILD)/eco/src
 
 -include tb/sim.mk
 -include tests/lockstep.mk
+-include tests/period.mk
 -include tools/sim.mk
 -include tools/flow.mk
 -include flow/flow.mk
@@ -129,7 +130,7 @@ $(ECO_DESIGNS:.json=.inputs.sha1): $(BUILD)/eco/designs/%.inputs.sha1: $(BUILD)/
 eco-designs: $(ECO_DESIGNS:.json=.inputs.sha1)
 
 # directed tests of the review cases, outside the sign-off bench
-ci-tests: test-review
+ci-tests: test-review test-period
 
 # sign-off of both levels and both revisions from the layouts, with the project's own checks
 SIGNOFF_FLAGS ?=

@@ -44,7 +44,13 @@
       "+test=conflict",
       "+test=lock_loss",
       "+test=realign",
-      "+test=phases"
+      "+test=phases",
+      "+test=period_candidate",
+      "+test=period_realign",
+      "+test=reset_reg_marker",
+      "+test=reset_reg_offset",
+      "+test=relock_check",
+      "+test=relock_candidate"
     ]
   },
   "spec": "doc/specification.rst",
