@@ -74,6 +74,7 @@ ECO_SRC := $(BUILD)/eco/src
 
 -include tb/sim.mk
 -include tests/lockstep.mk
+-include tests/period.mk
 -include tools/sim.mk
 -include tools/flow.mk
 -include flow/flow.mk
@@ -128,8 +129,9 @@ $(ECO_DESIGNS:.json=.inputs.sha1): $(BUILD)/eco/designs/%.inputs.sha1: $(BUILD)/
 
 eco-designs: $(ECO_DESIGNS:.json=.inputs.sha1)
 
-# directed tests of the review cases, outside the sign-off bench, and the four-state check of both revisions
-ci-tests: test-review sim-xcheck sim-xcheck-eco sim-xcheck-selftest
+# directed tests of the review cases and the period changes, outside the sign-off bench, and the four-state
+# check of both revisions
+ci-tests: test-review test-period sim-xcheck sim-xcheck-eco sim-xcheck-selftest
 
 # sign-off of both levels and both revisions from the layouts, with the project's own checks
 SIGNOFF_FLAGS ?=
