@@ -7,6 +7,27 @@ XCHECK_OPTIONS := --top xcheck_tb --seed 1 --threads $(XCHECK_THREADS) --build-t
 
 .PHONY: sim-xcheck sim-xcheck-eco sim-xcheck-selftest
 
+# Directed runs of the top bench outside sign-off, in Poppy, which builds the bench in about a second where
+# Verilator takes over 20 minutes. A run passes with Poppy's exit 0, a last verdict of BENCH PASS and no
+# BENCH FAIL, as tb/sim.mk judges its runs. $(1) folder, $(2) runs
+define top_runs
+mkdir -p $(1) && printf '%s\n' $(CELL_MODELS) $(SIM_RTL) model/txc_model_pkg.sv tb/txc_bench_pkg.sv $(RTL_CHECKS) tb/perak_txc_tb.sv > $(1)/files.f; \
+failed=0; \
+for run in $(2); do \
+  status=0; \
+  $(POPPY) sim -f $(1)/files.f --top perak_txc_tb --seed 1 --threads $(XCHECK_THREADS) --build-threads $(XCHECK_THREADS) -nospecify \
+    --timescale 1ns/1ps +test=$$run +period_ns=$(SIM_PERIOD) > $(1)/$$run.log 2>&1 || status=$$?; \
+  verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(1)/$$run.log | tail -n 1); \
+  if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1)/$$run.log; then \
+    echo "$$run: pass"; \
+  else \
+    grep -h -m 3 '^ERROR' $(1)/$$run.log || true; \
+    echo "$$run: FAIL (poppy exit $$status, see $(1)/$$run.log)"; failed=$$((failed + 1)); \
+  fi; \
+done; \
+test $$failed -eq 0
+endef
+
 # $(1) folder, $(2) RTL files, $(3) plusargs
 define xcheck_run
 rm -rf $(1)
