@@ -49,6 +49,7 @@
       "+test=period_realign",
       "+test=reset_reg_marker",
       "+test=reset_reg_offset",
+      "+test=reset_reg_late",
       "+test=relock_check",
       "+test=relock_candidate"
     ]

@@ -1,10 +1,11 @@
-# period changes and relocks, on the RTL build of the top bench and on the tile at five search offsets
-PERIOD_RUNS := period_candidate period_realign reset_reg_marker reset_reg_offset relock_check relock_candidate
+# period changes and relocks: the top bench's runs in the fast simulator of tools/sim.mk, which builds the
+# bench in seconds, and the tile at five search offsets
+PERIOD_RUNS := period_candidate period_realign reset_reg_marker reset_reg_offset reset_reg_late relock_check relock_candidate
 
 .PHONY: test-period
 
-test-period: $(SIM_DIR)/top/perak_txc_tb
+test-period:
 	status=0; \
-	{ $(call run_bench,$<,$(PERIOD_RUNS),); } || status=1; \
+	{ $(call top_runs,$(BUILD)/tests/period,$(PERIOD_RUNS)); } || status=1; \
 	tests/run_search5.sh change || status=1; \
 	test $$status -eq 0
