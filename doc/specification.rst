@@ -740,41 +740,57 @@ Verification
 The top and tile testbenches check the outputs against the reference model (``model/txc_model_pkg.sv``), and sign-off runs them on the RTL and on the netlists.
 The second revision has its own bench, a patch of the base bench (``eco/``), with the same run names.
 
-======================  =====================================================================================
-Run                     What it shows
-======================  =====================================================================================
-``test=workload``       steady traffic, the throughput figure and the activity for power
-``test=skew``           skew up to 180 ns with markers in both halves of an entry, checked word by word
-``test=lock_drift``     lanes locking in different periods at a drifting period
-``test=lock_flat``      the same at a period of whole words
-``test=reset_clk``      a ``clk``-domain reset alone, in mid-traffic, and an access right after it, with
-                        every lane held across the reset just after its marker word, which must lock at
-                        the second marker after the reset and not on the one sent before it
-``test=reset_reg``      a register-domain reset alone, in mid-traffic, and an access right after it
-``test=events``         events on both register phases counted exactly, and a period write that makes the
-                        flags disagree
-``test=overrun``        the overrun cycle and status of the base revision; in the second revision, no valid
-                        decoder word from ``w + 2`` to the next start, the self-started realign and the
-                        checked traffic after it
-``test=conflict``       duplicate lane numbers, and a REALIGN while the read control waits, which starts
-                        nothing
-``test=lock_loss``      a lane losing lock after the start, and the realign that follows
-``test=realign``        one failed alignment for each marker group after the lock while the skew exceeds
-                        the window, REALIGN commands around a marker group, 270 failed alignments with
-                        DESKEW_FAIL_COUNT read as it passes 255, and lanes that meet their next marker
-                        within one attempt and must keep their first capture (one lane held 60 words,
-                        a window of 120 words at a period of 40.8 words, the gap made by stopping the
-                        gearbox)
-``test=phases``         every lane at every bit offset of its first marker, and single flipped marker bits
-tile runs               ``drift``, ``flat``, ``phases`` and ``standard`` (the standard period); ``flat`` also
-                        sets ``test_mode`` with the buffers stopped and with them running; in the second
-                        revision ``drift`` and ``flat`` check that the flags stay low from the overrun's
-                        write cycle to the registered realign, with and without writes after it
-``make test-review``    a deskew attempt armed between the lanes' markers (after the late lock of the early
-                        lanes, and after a REALIGN), ``reg_clk`` against an independent clock unit, and
-                        ALIGN_COUNT, DESKEW_FAIL_COUNT and DISAGREE_COUNT saturating from forced counts
-``make test-search5``   the tile at five search offsets, every start phase, two periods
-======================  =====================================================================================
+==========================  =====================================================================================
+Run                         What it shows
+==========================  =====================================================================================
+``test=workload``           steady traffic, the throughput figure and the activity for power
+``test=skew``               skew up to 180 ns with markers in both halves of an entry, checked word by word
+``test=lock_drift``         lanes locking in different periods at a drifting period
+``test=lock_flat``          the same at a period of whole words
+``test=reset_clk``          a ``clk``-domain reset alone, in mid-traffic, and an access right after it, with
+                            every lane held across the reset just after its marker word, which must lock at
+                            the second marker after the reset and not on the one sent before it
+``test=reset_reg``          a register-domain reset alone, in mid-traffic, and an access right after it
+``test=events``             events on both register phases counted exactly, and a period write that makes the
+                            flags disagree
+``test=overrun``            the overrun cycle and status of the base revision; in the second revision, no valid
+                            decoder word from ``w + 2`` to the next start, the self-started realign and the
+                            checked traffic after it
+``test=conflict``           duplicate lane numbers, and a REALIGN while the read control waits, which starts
+                            nothing
+``test=lock_loss``          a lane losing lock after the start, and the realign that follows
+``test=realign``            one failed alignment for each marker group after the lock while the skew exceeds
+                            the window, REALIGN commands around a marker group, 270 failed alignments with
+                            DESKEW_FAIL_COUNT read as it passes 255, and lanes that meet their next marker
+                            within one attempt and must keep their first capture (one lane held 60 words,
+                            a window of 120 words at a period of 40.8 words, the gap made by stopping the
+                            gearbox)
+``test=phases``             every lane at every bit offset of its first marker, and single flipped marker bits
+``test=period_candidate``   MARKER_PERIOD written at ``P = 1,700`` while every lane holds a candidate of the
+                            reset value, and lock at the second marker after the write
+``test=period_realign``     the client's period growing from 2,040 to 2,720 bits, MARKER_PERIOD and REALIGN
+                            written after that marker, and an alignment on the new period's markers
+``test=reset_reg_marker``   a one-cycle register reset 45 cycles before the lanes' markers and the period
+                            written back 55 cycles after them, with every lane keeping its lock and every
+                            marker group reaching the decoders with sync and its offset
+``test=reset_reg_offset``   the same with the period written back just before the markers, and every offset
+                            from the start on
+``test=reset_reg_late``     the period written back after the second marker, which drops the lock, and lock
+                            and alignment again
+``test=relock_check``       lanes whose marker starts 100 to 171 bits after the word of its predicted place,
+                            which must lock again at the marker after it
+``test=relock_candidate``   the same for a candidate's confirming marker
+tile runs                   ``drift``, ``flat``, ``phases`` and ``standard`` (the standard period); ``flat`` also
+                            sets ``test_mode`` with the buffers stopped and with them running; in the second
+                            revision ``drift`` and ``flat`` check that the flags stay low from the overrun's
+                            write cycle to the registered realign, with and without writes after it
+``make test-review``        a deskew attempt armed between the lanes' markers (after the late lock of the early
+                            lanes, and after a REALIGN), ``reg_clk`` against an independent clock unit, and
+                            ALIGN_COUNT, DESKEW_FAIL_COUNT and DISAGREE_COUNT saturating from forced counts
+``make test-search5``       the tile at five search offsets, every start phase, two periods
+``make test-period``        the seven period and relock runs above outside sign-off, and the tile at five search
+                            offsets with ``cfg_period`` changed while its lanes hold candidates
+==========================  =====================================================================================
 
 Every run judges ``dec_lane_data{f}``, ``dec_lane_sync{f}``, ``dec_lane_offset{f}`` and ``map_data`` in every cycle, valid or not, including the cycles in which other decoder checks are suspended.
 
