@@ -292,3 +292,18 @@ A reading of the released layouts and their records raised nine more cases, R17 
      - serious
      - The setting registers load in every cycle again; the deskew pointers' gates, which pass the same comparison, stay. Why the gate changed the ports was not traced.
      - ``make lockstep`` (both revisions, ``runs/lockstep_1_3.txt``)
+   * - R41
+     - State derived from MARKER_PERIOD did not follow a change of it. A candidate of the reset value kept its prediction for 111,400 cycles after MARKER_PERIOD = 1,700 was written; locked lanes armed at their old-period prediction after MARKER_PERIOD and REALIGN; a register reset across the lanes' markers left them locked and unflagged for 111,000 cycles; and the offset accumulator kept a drift of the reset value or of a half-finished reduction until the next start.
+     - serious
+     - A change of the period drops a candidate and restarts the search. A locked lane moves its next marker to the new period when that brings it earlier, and otherwise checks it where it is as a probe, carrying the difference to the next change; a failed probe drops the lock. The read control reduces the period from each change, arms only on a finished reduction and takes the drift at the arm.
+     - ``test=period_candidate``, ``test=period_realign``, ``test=reset_reg_marker``, ``test=reset_reg_offset``, ``test=reset_reg_late``, the five-offset case of ``make test-period``
+   * - R42
+     - At 25 offsets the compare registers that loaded at a predicted marker held its shift, which the reduce stage added to a match of the unshifted window, so a lane that failed a check or a candidate on a marker 100 to 171 bits after the predicted word's start was predicted off and locked only at the third marker after it.
+     - moderate
+     - At 25 offsets a match's offset is its index alone. The specification states from which word the lane compares again.
+     - ``test=relock_check``, ``test=relock_candidate``
+   * - R43
+     - The four-state simulation was called by no target of sign-off or CI, and its stimulus carried no markers, so no lane locked and every valid, sync and offset output stayed at its reset value.
+     - moderate
+     - The four-state check drives marked lanes to lock, alignment, a REALIGN and mapper traffic, with floors on what it sees, and ``make signoff`` and CI run it for both revisions.
+     - ``make sim-xcheck``, ``sim-xcheck-eco``, ``sim-xcheck-selftest``
