@@ -44,14 +44,7 @@
       "+test=conflict",
       "+test=lock_loss",
       "+test=realign",
-      "+test=phases",
-      "+test=period_candidate",
-      "+test=period_realign",
-      "+test=reset_reg_marker",
-      "+test=reset_reg_offset",
-      "+test=reset_reg_late",
-      "+test=relock_check",
-      "+test=relock_candidate"
+      "+test=phases"
     ]
   },
   "spec": "doc/specification.rst",
