@@ -788,8 +788,9 @@ tile runs                   ``drift``, ``flat``, ``phases`` and ``standard`` (th
                             lanes, and after a REALIGN), ``reg_clk`` against an independent clock unit, and
                             ALIGN_COUNT, DESKEW_FAIL_COUNT and DISAGREE_COUNT saturating from forced counts
 ``make test-search5``       the tile at five search offsets, every start phase, two periods
-``make test-period``        the seven period and relock runs above outside sign-off, and the tile at five search
-                            offsets with ``cfg_period`` changed while its lanes hold candidates
+``make test-period``        the seven period and relock runs above, which sign-off's bench leaves out because its
+                            design check takes at most 12 runs, and the tile at five search offsets with
+                            ``cfg_period`` changed while its lanes hold candidates
 ==========================  =====================================================================================
 
 Every run judges ``dec_lane_data{f}``, ``dec_lane_sync{f}``, ``dec_lane_offset{f}`` and ``map_data`` in every cycle, valid or not, including the cycles in which other decoder checks are suspended.
