@@ -167,6 +167,13 @@ A low pulse of one cycle of that clock is enough.
 The two resets may be asserted alone or together, in any order, and need no sequence.
 What each does alone, and when each port accepts transfers again, is given in the interface description.
 
+Settings
+--------
+
+Software writes MARKER_PERIOD, LOCK_CFG and SKEW_WINDOW while the lanes hunt or before a REALIGN.
+A lane locked at one period keeps its lock across a change of MARKER_PERIOD while its markers follow the new period, and the offsets that the decoders receive take the new period's drift from the next start, so a REALIGN after the write is needed for them.
+A reset of the register domain returns MARKER_PERIOD to its reset value, and the lanes keep their lock only if software writes the period back before each lane's second marker after the reset; otherwise they lock and align again within about four marker periods of the write.
+
 Ports and edges
 ---------------
 
