@@ -542,7 +542,7 @@ The mix covers every gate of the second revision (NAND2, NOR2, AOI22, AND4 and A
 Every input of a cluster is tied to its own TIELO and every output is left open.
 The cells are inserted after global placement, next to an anchor that the script finds by query, and are legalized with the rest of the design and kept from every later repair.
 
-The spares come to about 1% of each level's placed cells, 18,479 in the tile and 47,612 at the top in release 1.3's scratch build int6.
+The spares come to about 1% of each level's placed cells: 191 of 20,518 (0.93%) in the tile and 473 gates and two flops of 46,408 (1.02%) at the top in build r26b.
 
 ======  ========================================================  =========  =====
 Level   Clusters                                                  Cells      Share

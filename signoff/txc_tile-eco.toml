@@ -17,8 +17,8 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "bas
 layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "the second revision rewires spare cells of the signed-off layout in metal only, so every start cell, pin and the clock tree stay where they are"
 
-# at most 1% of the base layout's 18,479 placed cells added or moved (scratch build int5)
+# at most 1% of the base layout's 20,518 placed cells added or moved (build r26b)
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
-max = 184
+max = 205
