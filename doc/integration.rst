@@ -67,24 +67,24 @@ It does not compare the LEF abstracts or their blockages, so the release build's
 Hand-off figures
 ----------------
 
-All figures come from the release build of release 1.2 (run record "Release 1.2"), made by ``make -j2 signoff`` with the release bars from a clean clone at commit f0e9f34 in an empty build folder.
+All figures come from build ``r26b`` (run record "Marker period changes and the relock"): layouts made by ``make signoff-layouts`` from a clean clone at commit da5f86d in an empty build folder, the four sign-off runs with ``--record`` and the project's checks on it. No release build with the release bars has been made of this RTL.
 A figure in parentheses is the second revision's.
 
 ==================================  =====================================  ===========================================
 Figure                              Value                                  Run
 ==================================  =====================================  ===========================================
 Sign-off, tile and top              SIGNOFF PASS in both revisions         the four sign-off runs
-Flat timing, top with the tiles     setup +35.0 ps (+34.9 ps), hold        ``make check-flat-timing LEVEL=perak_txc``
+Flat timing, top with the tiles     setup +12.2 ps (+12.2 ps), hold        ``make check-flat-timing LEVEL=perak_txc``
                                     +7.1 ps (+7.1 ps)
-Advance-loop slack (flat, slow)     +80.8 ps (+80.8 ps)                    ``make check-advance-loop LEVEL=perak_txc``
+Advance-loop slack (flat, slow)     +104.0 ps (+103.9 ps)                  ``make check-advance-loop LEVEL=perak_txc``
 Gates and flops of the change       92 gates (8 x 11 + 4), no flop         ``make check-eco``
 Cells added / moved / resized       none at either level                   ``make check-eco``, ``frozen``
 Masks changed by the revision       tile M1 to M6, V1 to V5; top M1 to     ``frozen`` of the -eco runs
                                     M7, V1 to V6
-Placed cells, tile                  18,929, spares included                sign-off figure ``placed_cells``
-Placed cells, top's own             44,966, spares included                sign-off figure ``placed_cells``
-Placed cells, block                 196,398 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
-Cells after synthesis, block        124,633, tile 13,299 and top 18,241    ``make power-breakdown LEVEL=perak_txc``
+Placed cells, tile                  20,518, spares included                sign-off figure ``placed_cells``
+Placed cells, top's own             46,408, spares included                sign-off figure ``placed_cells``
+Placed cells, block                 210,552 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
+Cells after synthesis, block        140,777, tile 15,219 and top 19,025    ``make power-breakdown LEVEL=perak_txc``
 ==================================  =====================================  ===========================================
 
 Power
@@ -98,15 +98,14 @@ Part                         Count    Base                Second revision
 ===========================  =======  ==================  ==================
 SRAMs, Liberty model         32       187.5 mW            187.6 mW
 SRAMs, drop allowance        32       128.0 mW            128.0 mW
-Tiles' logic                 8        61.2 mW             61.7 mW
-Tiles' clock network         8        13.2 mW             13.3 mW
-Top's own logic              1        38.8 mW             38.8 mW
-Top's own clock network      1        3.3 mW              3.3 mW
-Block (estimate)                      432.0 mW            432.7 mW
+Tiles' logic                 8        53.8 mW             54.4 mW
+Tiles' clock network         8        11.2 mW             11.2 mW
+Top's own logic              1        36.6 mW             36.6 mW
+Top's own clock network      1        2.9 mW              2.9 mW
+Block (estimate)                      420.0 mW            420.7 mW
 ===========================  =======  ==================  ==================
 
-These come from ``make power-breakdown LEVEL=perak_txc`` (``REVISION=eco``) on the top's sign-off run of release 1.2, and the split of the SRAMs from ``make power-table`` on release 1.2's layouts built again (run record "Power at release 1.2"); the allowance is the 4 mW that sign-off adds to each macro's model power for the drop analysis.
-Release 1.3's table follows its release build; its scratch build ``int5`` gave 61.3 mW for the tiles' logic and clock and 39.7 mW for the top's own cells (run record "Release 1.3 trials").
+These come from ``make power-breakdown LEVEL=perak_txc`` (``REVISION=eco``) on the top's sign-off runs of build ``r26b``; the allowance is the 4 mW that sign-off adds to each macro's model power for the drop analysis, and the split of the SRAM figure follows ``make power-table`` on release 1.2's layouts (run record "Power at release 1.2").
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -117,13 +116,13 @@ The arrivals below run from the ``clk`` pin to the clock pin of every register o
 ===========  =======  ==========  ===================  ==================  =======
 Clock        Corner   Registers   Least insertion      Most insertion      Skew
 ===========  =======  ==========  ===================  ==================  =======
-``clk``      slow     33,007      436 ps               516 ps              81 ps
-``clk``      fast     33,007      249 ps               291 ps              42 ps
-``reg_clk``  slow     138         465 ps               509 ps              45 ps
-``reg_clk``  fast     138         262 ps               286 ps              24 ps
+``clk``      slow     34,339      441 ps               517 ps              76 ps
+``clk``      fast     34,339      250 ps               295 ps              45 ps
+``reg_clk``  slow     138         483 ps               517 ps              33 ps
+``reg_clk``  fast     138         266 ps               288 ps              23 ps
 ===========  =======  ==========  ===================  ==================  =======
 
-The 64 SRAM clock pins see 440 to 478 ps at the slow corner and 254 to 279 ps at the fast one.
+The 64 SRAM clock pins see 443 to 496 ps at the slow corner and 251 to 287 ps at the fast one.
 The skew includes the spread between early and late arrival at one pin (up to 32 ps), which the chip's own analysis takes back as reconvergence pessimism.
 These come from ``make check-clock-insertion LEVEL=perak_txc``, which reads sign-off's extraction.
 
@@ -134,8 +133,8 @@ Static drop
 Part                               Drop                    Run
 =================================  ======================  =====================================
 Inside a tile, from its M6 pins    0.97% VDD, 0.87% VSS    sign-off of ``txc_tile`` (-eco alike)
-Top, from its M7 pins              1.38% VDD and VSS       sign-off of ``perak_txc`` (-eco alike)
-Top's own cells                    0.98% VDD, 0.88% VSS    ``make check-ir-top``
+Top, from its M7 pins              1.35% VDD and VSS       sign-off of ``perak_txc`` (-eco alike)
+Top's own cells                    1.03% VDD, 0.93% VSS    ``make check-ir-top``
 =================================  ======================  =====================================
 
 The block's drop counts from its M7 supply pins, 51 VDD and 50 VSS straps of 0.544 um that run over the whole die at a pitch of 10.668 um, each fed along its whole length in the analysis.

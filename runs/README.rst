@@ -498,6 +498,42 @@ Each run is made by the make target named in its row, and a figure in parenthese
      - 63,084
      - 55%
 
+   * - r26
+     - tile
+     - ``signoff-layouts`` (clean clone of 6cf90ec; closing check stopped at fast hold +2.5 ps, run record "Marker period changes and the relock")
+     - route, closing round 4
+     - 10.1
+     -
+     - 2.5
+     -
+     - 0
+     -
+     -
+
+   * - r26b
+     - tile
+     - ``signoff-layouts`` (empty folder, clean clone of da5f86d)
+     - final, both revisions
+     - 11.5
+     - 0
+     - 6.8
+     -
+     - 0
+     - 3,983
+     - 60%
+
+   * - r26b
+     - top
+     - ``signoff-layouts`` (empty folder, clean clone of da5f86d)
+     - final, both revisions
+     - 12.2
+     - 0
+     - 6.9
+     -
+     - 0
+     - 62,812
+     - 54%
+
 Buffers, inverters and hold cells by stage
 ------------------------------------------
 

@@ -72,3 +72,44 @@ Closing check              Tile                  Top
 Slow corner setup          +11.5 ps (round 2)    +12.2 ps (round 1)
 Fast corner hold           +6.8 ps               +6.9 ps
 =========================  ====================  ====================
+
+Sign-off of ``r26b``
+--------------------
+
+The four runs were made with ``--record`` from a checkout of ca0dfa6 (base in the build's own clone, second revision in a second clone that links the same build folder), 02:41 to 04:27:
+
+::
+
+    SIGNOFF PASS txc_tile: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS txc_tile-eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS perak_txc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS perak_txc-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+    PASS  mutants      2 of 2 items passed, 4177 s
+            note: survivor 103 (control): rtl/txc_lane_lock.sv:366: u_tile_3.g_lock[3].u_lane_lock.window_new inverted in 'window_new && probe_age[3]'
+
+``lock`` reads no locked copy from a build outside the project's checkout; ``signoff lock`` passes in the project itself.
+Survivor 103 keeps one lane from dropping its lock at a failed probe; ``test=period_realign`` now bounds the alignment after the write and its failed attempts, and fails with that lane's ``probe_ready`` forced to 0 (commit 77e3717, after ca0dfa6, so not yet seen by a sign-off mutant run).
+
+=================================  =========================  =========================
+Figure                             Base                       Second revision
+=================================  =========================  =========================
+Tile setup / hold (sign-off)       +11.7 / +8.6 ps            +11.7 / +8.6 ps
+Top setup / hold (sign-off)        +12.1 / +6.7 ps            +12.1 / +6.7 ps
+Top flat setup / hold              +12.2 / +7.1 ps            +12.2 / +7.1 ps
+Advance loop (flat, slow)          +104.0 ps                  +103.9 ps
+Lane bus margin, setup / hold      +77.5 / +57.3 ps           +77.5 / +57.3 ps
+Power, top workload                420.03 mW                  420.65 mW
+Logic and clock                    104.49 mW                  105.07 mW
+Static drop, tile / top            0.97% / 1.35%              0.97% / 1.35%
+Placed cells, tile / top           20,518 / 46,408            20,518 / 46,408
+=================================  =========================  =========================
+
+The project's checks on ``r26b`` (``make checks``, ``check-ir-top``, ``check-eco``, ``check-clock-insertion``, ``power-breakdown``, ``check-lane-bus`` for both revisions, and ``make floorplan-final``) all pass except ``check-targets`` of the tile:
+
+::
+
+    MISSED starting utilization: 49.9% in the floorplan before placement, target 46%
+
+The tile's outline is held by the die area goal of its limits (7,038 um2), so the row stands in ``signoff/pending``.
+
+Not run: a release build with the release bars, the period runs on the second revision's bench, and a sign-off mutant run with the bounded ``test=period_realign``.
