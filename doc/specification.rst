@@ -503,7 +503,7 @@ The first outlines followed from the cell estimates and were set again from the 
 ===========  =============  ====================================================
 Region       Size (um)      Contents
 ===========  =============  ====================================================
-Tile         117.9 x 59.7   about 13,300 cells after synthesis and four SRAMs
+Tile         117.9 x 59.7   15,219 cells after synthesis (build r26b) and four SRAMs
 Die          514.1 x 227.9  two rows of four tiles, the spine and the channels
 Spine        514 x 96       lane bus, gearbox feed, the top's logic, decoder
                             interface and output packer
@@ -521,6 +521,7 @@ The tile outline comes from its area at 46% utilization.
 The plan's 22,000 cells would have taken about 2,500 um2 and the four SRAMs (8.36 x 33.6 um each) 1,124 um2, for an outline of 118 x 68 um.
 The first synthesis gave 13,286 cells in 1,946 um2 (``make synth-tile``), so the core is (1,946 + 1,124) / 0.46 = 6,674 um2.
 The width of 117.9 um is kept for the 1,300-pin edge, which gives a core of 115.8 x 57.5 um and a die of 117.9 x 59.7 um.
+The outline is held from then on by the die area goal of the tile's limits (7,038 um2). With the mended lane locks of build r26b the tile's cells take 2,199 um2 besides the SRAMs, and the starting utilization reads 49.9%, above the 46% target.
 The die is four tiles and three channels wide (4 x 117.9 + 3 x 10 + 2 x 6, rounded to 514.1 um) and two tiles and the spine high (2 x 59.7 + 96 + 2 x 6, rounded to 227.9 um).
 
 The spine height comes from the horizontal wires at its busiest cut, west of the second tile column.
