@@ -67,7 +67,7 @@ It does not compare the LEF abstracts or their blockages, so the release build's
 Hand-off figures
 ----------------
 
-All figures come from build ``r26b`` (run record "Marker period changes and the relock"): layouts made by ``make signoff-layouts`` from a clean clone at commit da5f86d in an empty build folder, the four sign-off runs with ``--record`` and the project's checks on it. No release build with the release bars has been made of this RTL.
+All figures come from build ``r26b`` (run record "Marker period changes and the relock"): layouts made by ``make signoff-layouts`` from a clean clone at commit 887a33d in an empty build folder, the four sign-off runs with ``--record`` and the project's checks on it. No release build with the release bars has been made of this RTL.
 A figure in parentheses is the second revision's.
 
 ==================================  =====================================  ===========================================

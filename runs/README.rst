@@ -512,7 +512,7 @@ Each run is made by the make target named in its row, and a figure in parenthese
 
    * - r26b
      - tile
-     - ``signoff-layouts`` (empty folder, clean clone of da5f86d)
+     - ``signoff-layouts`` (empty folder, clean clone of 887a33d)
      - final, both revisions
      - 11.5
      - 0
@@ -524,7 +524,7 @@ Each run is made by the make target named in its row, and a figure in parenthese
 
    * - r26b
      - top
-     - ``signoff-layouts`` (empty folder, clean clone of da5f86d)
+     - ``signoff-layouts`` (empty folder, clean clone of 887a33d)
      - final, both revisions
      - 12.2
      - 0

@@ -2,7 +2,7 @@ Marker period changes and the relock
 ====================================
 
 State that the lane locks and the read control derive from ``MARKER_PERIOD`` did not follow a change of it, and a lane that failed a check or a candidate at 25 offsets relocked two markers late.
-Both were mended in the RTL (commits 6cf90ec and da5f86d), the four-state check was given marked traffic and made part of ``make signoff`` and CI, and both levels were laid out again and signed off in both revisions from an empty build folder (build ``r26b``).
+Both were mended in the RTL (commits 6cf90ec and 887a33d), the four-state check was given marked traffic and made part of ``make signoff`` and CI, and both levels were laid out again and signed off in both revisions from an empty build folder (build ``r26b``).
 
 Causes and fixes
 ----------------
@@ -14,7 +14,7 @@ A locked lane predicted each marker at the last one plus the period in force at 
 After ``MARKER_PERIOD`` and REALIGN the arm set every slip at the old period's prediction, and a register reset that spanned the lanes' markers left each lock predicting 2,785,280 bits on while STATUS read aligned.
 A first mend moved every pending prediction by each change (commit 6cf90ec).
 It failed the new run ``reset_reg_marker``: the reset moved the next marker 2,785,280 bits on, that marker passed unchecked and unflagged while the block stayed aligned ("no sync on the word where the marker group starts"), and the lanes lost lock only at the write back.
-The rule now in the RTL (da5f86d) moves a pending marker only when the change brings it earlier, and otherwise checks it where it was predicted, as a probe, and carries the difference to the next change, so a period written back before the marker leaves the prediction exactly as it was.
+The rule now in the RTL (887a33d) moves a pending marker only when the change brings it earlier, and otherwise checks it where it was predicted, as a probe, and carries the difference to the next change, so a period written back before the marker leaves the prediction exactly as it was.
 A probe that fails its check drops the lock at once, which is what a REALIGN after a real change of the client's period needs, and an armed lane never sets its slip at a probe.
 
 The read control reduced the live period to the drift ``d`` one bit a cycle and added whatever the reduction held to the offset of every group, so a group read during a reset, or during the reduction after a write, kept a wrong offset until the next start.
@@ -63,8 +63,8 @@ Layout
 The layout of commit 6cf90ec (build ``r26``) stopped at the tile's closing check after three rounds, at fast hold +2.5 ps on ``u_lane_select.sel_data[67]`` from ``bus_in_data[192]``: the hold repair added no cell there, since the register's mux takes every lane's bus pin.
 The tile's hold sessions now swap such a register to SDFHx4 as the top's do (tools commit b76d6c0); on ``r26`` six lane select registers were swapped and the closing check met both margins.
 
-Build ``r26b`` was made in an empty folder from a clean clone of da5f86d (``make signoff-layouts NUM_CORES=8``, 02:00 to 02:38).
-The commits after it up to ca0dfa6 change benches, documents and the sign-off configuration only, and ``make signoff-layouts`` on ca0dfa6 ran no layout stage (it copied the second revision's sources again, whose bench had changed).
+Build ``r26b`` was made in an empty folder from a clean clone of 887a33d (committed first as da5f86d, whose message was reworded afterwards with the tree unchanged; be58d1f was ca0dfa6 in the same way) (``make signoff-layouts NUM_CORES=8``, 02:00 to 02:38).
+The commits after it up to be58d1f change benches, documents and the sign-off configuration only, and ``make signoff-layouts`` on be58d1f ran no layout stage (it copied the second revision's sources again, whose bench had changed).
 
 =========================  ====================  ====================
 Closing check              Tile                  Top
@@ -76,7 +76,7 @@ Fast corner hold           +6.8 ps               +6.9 ps
 Sign-off of ``r26b``
 --------------------
 
-The four runs were made with ``--record`` from a checkout of ca0dfa6 (base in the build's own clone, second revision in a second clone that links the same build folder), 02:41 to 04:27:
+The four runs were made with ``--record`` from a checkout of be58d1f (base in the build's own clone, second revision in a second clone that links the same build folder), 02:41 to 04:27:
 
 ::
 
@@ -88,7 +88,7 @@ The four runs were made with ``--record`` from a checkout of ca0dfa6 (base in th
             note: survivor 103 (control): rtl/txc_lane_lock.sv:366: u_tile_3.g_lock[3].u_lane_lock.window_new inverted in 'window_new && probe_age[3]'
 
 ``lock`` reads no locked copy from a build outside the project's checkout; ``signoff lock`` passes in the project itself.
-Survivor 103 keeps one lane from dropping its lock at a failed probe; ``test=period_realign`` now bounds the alignment after the write and its failed attempts, and fails with that lane's ``probe_ready`` forced to 0 (commit 77e3717, after ca0dfa6, so not yet seen by a sign-off mutant run).
+Survivor 103 keeps one lane from dropping its lock at a failed probe; ``test=period_realign`` now bounds the alignment after the write and its failed attempts, and fails with that lane's ``probe_ready`` forced to 0 (commit fc97695, after be58d1f, so not yet seen by a sign-off mutant run).
 
 =================================  =========================  =========================
 Figure                             Base                       Second revision
