@@ -88,7 +88,7 @@ The four runs were made with ``--record`` from a checkout of be58d1f (base in th
             note: survivor 103 (control): rtl/txc_lane_lock.sv:366: u_tile_3.g_lock[3].u_lane_lock.window_new inverted in 'window_new && probe_age[3]'
 
 ``lock`` reads no locked copy from a build outside the project's checkout; ``signoff lock`` passes in the project itself.
-Survivor 103 keeps one lane from dropping its lock at a failed probe; ``test=period_realign`` now bounds the alignment after the write and its failed attempts, and fails with that lane's ``probe_ready`` forced to 0 (commit fc97695, after be58d1f, so not yet seen by a sign-off mutant run).
+Survivor 103 keeps one lane from dropping its lock at a failed probe. ``test=period_realign`` now bounds the alignment after the write and its failed attempts (commit fc97695) and fails with that lane's ``probe_ready`` forced to 0, and a mutants-only sign-off run of the top on commit c76c5cc (a clean clone, ``--only mutants``) caught it; only survivor 14, the SRAM read enable held high (design review R19), remains.
 
 =================================  =========================  =========================
 Figure                             Base                       Second revision
@@ -112,4 +112,4 @@ The project's checks on ``r26b`` (``make checks``, ``check-ir-top``, ``check-eco
 
 The tile's outline is held by the die area goal of its limits (7,038 um2), so the row stands in ``signoff/pending``.
 
-Not run: a release build with the release bars, the period runs on the second revision's bench, and a sign-off mutant run with the bounded ``test=period_realign``.
+Not run: a release build with the release bars, and the period runs on the second revision's bench.
