@@ -26,8 +26,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/txc_tile_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/txc_tile_typical.lib
 
 # floorplan: two rows of four tiles either side of the spine
-export DIE_AREA = 0 0 514.08 227.88
-export CORE_AREA = 1.08 1.08 513.0 226.8
+export DIE_AREA = 0 0 514.08 237.6
+export CORE_AREA = 1.08 1.08 513.0 236.52
 export EDGE_CHANNEL = 6.048 6.21
 export TILE_CHANNEL = 10.08
 export SPINE_HEIGHT = 96.12

@@ -25,8 +25,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
-export DIE_AREA = 0 0 117.936 59.67
-export CORE_AREA = 1.08 0 116.856 57.51
+# 231 rows of core: the cells after synthesis and the four SRAMs take 46% of it (specification, "Floorplan")
+export DIE_AREA = 0 0 117.936 64.53
+export CORE_AREA = 1.08 0 116.856 62.37
 # Pins are placed with the floorplan; the later steps keep its variables, so that they leave the pins alone.
 export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
 export KEEP_VARS = 1
