@@ -31,6 +31,9 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 if {$::env(CORNERS) eq "slow"} {
   repair_timing -setup -setup_margin $::env(ROUTED_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+  # port paths that the setup repair left below its margin take a stronger repeater
+  source [file join [file dirname [file normalize [info script]]] port_drivers.tcl]
+  port_drivers::upsize $::env(ROUTED_SETUP_MARGIN)
 }
 repair_timing -hold -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   {*}$::env(ROUTED_HOLD_ARGS) -verbose
