@@ -120,7 +120,7 @@ TILE_CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TILE_LAY
 TOP_CTS_FLOW := flow/common/post_cts.tcl flow/common/constraints.tcl $(TOP_LAYOUT_SDC)
 TILE_GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TILE_LAYOUT_SDC) flow/common/power_recovery.tcl
 TOP_GLOBAL_ROUTE_FLOW := flow/common/constraints.tcl $(TOP_LAYOUT_SDC) flow/perak_txc/pre_global_route.tcl
-CLOSING_FLOW := flow/common/routed_repair.tcl flow/common/hold_flops.tcl flow/common/closing.tcl flow/common/extract_routed.tcl
+CLOSING_FLOW := flow/common/routed_repair.tcl flow/common/hold_flops.tcl flow/common/port_drivers.tcl flow/common/closing.tcl flow/common/extract_routed.tcl
 ROUTE_FLOW := flow/common/post_route.tcl flow/common/constraints.tcl $(TILE_LAYOUT_SDC) $(CLOSING_FLOW)
 TOP_ROUTE_FLOW := flow/common/constraints.tcl $(TOP_LAYOUT_SDC) $(CLOSING_FLOW)
 LAYOUT_SETTINGS := DONT_USE_CELLS=$(DONT_USE)
