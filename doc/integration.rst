@@ -2,7 +2,7 @@ Perak-TXC integration notes
 ===========================
 
 Perak-TXC is handed to chip integration as one hard block, ``perak_txc``, which the chip instantiates once for each of its two 800GbE client ports.
-Each copy is a rectangle of 514.080 x 227.880 um built in ASAP7 on M1 to M7, and contains its eight lane tiles (``txc_tile``) and 32 SRAMs already placed and routed.
+Each copy is a rectangle of 514.080 x 237.600 um built in ASAP7 on M1 to M7, and contains its eight lane tiles (``txc_tile``) and 32 SRAMs already placed and routed.
 The two copies share nothing, so each has its own clock, resets, register port and scan chains.
 The block is built with ``SEARCH_OFFSETS`` at 25, so a lane locks by the end of the third complete marker period after its first valid word, which is less than 420 us at the standard period without valid gaps.
 
@@ -67,24 +67,29 @@ It does not compare the LEF abstracts or their blockages, so the release build's
 Hand-off figures
 ----------------
 
-All figures come from build ``r26b`` (run record "Marker period changes and the relock"): layouts made by ``make signoff-layouts`` from a clean clone at commit 887a33d in an empty build folder, the four sign-off runs with ``--record`` and the project's checks on it. No release build with the release bars has been made of this RTL.
+All figures come from build ``r30`` (run record "Tile outline at 46%"): layouts made and signed off by ``make -j1 signoff NUM_CORES=8 SIGNOFF_FLAGS="-j 10 --record"`` from a clean clone at commit 2802246 in an empty build folder, with the project's checks of that run. No release build with the release bars has been made of this RTL.
 A figure in parentheses is the second revision's.
 
 ==================================  =====================================  ===========================================
 Figure                              Value                                  Run
 ==================================  =====================================  ===========================================
 Sign-off, tile and top              SIGNOFF PASS in both revisions         the four sign-off runs
-Flat timing, top with the tiles     setup +12.2 ps (+12.2 ps), hold        ``make check-flat-timing LEVEL=perak_txc``
-                                    +7.1 ps (+7.1 ps)
-Advance-loop slack (flat, slow)     +104.0 ps (+103.9 ps)                  ``make check-advance-loop LEVEL=perak_txc``
+Outline, block                      514.080 x 237.600 um                   sign-off figures ``die_width_um``,
+                                                                           ``die_height_um``
+Outline, tile                       117.936 x 64.530 um                    sign-off figures ``die_width_um``,
+                                                                           ``die_height_um``
+Starting utilization, tile          46.0%                                  ``make check-targets LEVEL=txc_tile``
+Flat timing, top with the tiles     setup +18.9 ps (+18.9 ps), hold        ``make check-flat-timing LEVEL=perak_txc``
+                                    +7.1 ps (+7.1 ps), between registers
+Advance-loop slack (flat, slow)     +74.8 ps (+70.7 ps)                    ``make check-advance-loop LEVEL=perak_txc``
 Gates and flops of the change       92 gates (8 x 11 + 4), no flop         ``make check-eco``
-Cells added / moved / resized       none at either level                   ``make check-eco``, ``frozen``
+Cells added / moved / resized       none at either level (0 and 0)         ``make check-eco``, ``frozen``
 Masks changed by the revision       tile M1 to M6, V1 to V5; top M1 to     ``frozen`` of the -eco runs
                                     M7, V1 to V6
-Placed cells, tile                  20,518, spares included                sign-off figure ``placed_cells``
-Placed cells, top's own             46,408, spares included                sign-off figure ``placed_cells``
-Placed cells, block                 210,552 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
-Cells after synthesis, block        140,777, tile 15,219 and top 19,025    ``make power-breakdown LEVEL=perak_txc``
+Placed cells, tile                  20,656, spares included                sign-off figure ``placed_cells``
+Placed cells, top's own             48,805, spares included                sign-off figure ``placed_cells``
+Placed cells, block                 214,053 against about 194,000          ``make power-breakdown LEVEL=perak_txc``
+Cells after synthesis, block        140,770, tile 15,219 and top 19,018    ``make power-breakdown LEVEL=perak_txc``
 ==================================  =====================================  ===========================================
 
 Power
@@ -98,14 +103,14 @@ Part                         Count    Base                Second revision
 ===========================  =======  ==================  ==================
 SRAMs, Liberty model         32       187.5 mW            187.6 mW
 SRAMs, drop allowance        32       128.0 mW            128.0 mW
-Tiles' logic                 8        53.8 mW             54.4 mW
-Tiles' clock network         8        11.2 mW             11.2 mW
-Top's own logic              1        36.6 mW             36.6 mW
-Top's own clock network      1        2.9 mW              2.9 mW
-Block (estimate)                      420.0 mW            420.7 mW
+Tiles' logic                 8        54.9 mW             55.5 mW
+Tiles' clock network         8        11.4 mW             11.5 mW
+Top's own logic              1        37.8 mW             37.8 mW
+Top's own clock network      1        2.8 mW              2.8 mW
+Block (estimate)                      422.5 mW            423.1 mW
 ===========================  =======  ==================  ==================
 
-These come from ``make power-breakdown LEVEL=perak_txc`` (``REVISION=eco``) on the top's sign-off runs of build ``r26b``; the allowance is the 4 mW that sign-off adds to each macro's model power for the drop analysis, and the split of the SRAM figure follows ``make power-table`` on release 1.2's layouts (run record "Power at release 1.2").
+These come from ``make power-breakdown LEVEL=perak_txc`` (``REVISION=eco``) on the top's sign-off runs of build ``r30``; the allowance is the 4 mW that sign-off adds to each macro's model power for the drop analysis, and the split of the SRAM figure follows ``make power-table`` on release 1.2's layouts (run record "Power at release 1.2").
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -116,14 +121,14 @@ The arrivals below run from the ``clk`` pin to the clock pin of every register o
 ===========  =======  ==========  ===================  ==================  =======
 Clock        Corner   Registers   Least insertion      Most insertion      Skew
 ===========  =======  ==========  ===================  ==================  =======
-``clk``      slow     34,339      441 ps               517 ps              76 ps
-``clk``      fast     34,339      250 ps               295 ps              45 ps
-``reg_clk``  slow     138         483 ps               517 ps              33 ps
-``reg_clk``  fast     138         266 ps               288 ps              23 ps
+``clk``      slow     34,339      424 ps               497 ps              73 ps
+``clk``      fast     34,339      237 ps               290 ps              53 ps
+``reg_clk``  slow     138         429 ps               479 ps              50 ps
+``reg_clk``  fast     138         241 ps               268 ps              27 ps
 ===========  =======  ==========  ===================  ==================  =======
 
-The 64 SRAM clock pins see 443 to 496 ps at the slow corner and 251 to 287 ps at the fast one.
-The skew includes the spread between early and late arrival at one pin (up to 32 ps), which the chip's own analysis takes back as reconvergence pessimism.
+The 64 SRAM clock pins see 428 to 470 ps at the slow corner and 245 to 277 ps at the fast one.
+The skew includes the spread between early and late arrival at one pin (up to 37 ps), which the chip's own analysis takes back as reconvergence pessimism.
 These come from ``make check-clock-insertion LEVEL=perak_txc``, which reads sign-off's extraction.
 
 Static drop
@@ -133,8 +138,8 @@ Static drop
 Part                               Drop                    Run
 =================================  ======================  =====================================
 Inside a tile, from its M6 pins    0.97% VDD, 0.87% VSS    sign-off of ``txc_tile`` (-eco alike)
-Top, from its M7 pins              1.35% VDD and VSS       sign-off of ``perak_txc`` (-eco alike)
-Top's own cells                    1.03% VDD, 0.93% VSS    ``make check-ir-top``
+Top, from its M7 pins              1.24% VDD and VSS       sign-off of ``perak_txc`` (-eco alike)
+Top's own cells                    0.63% VDD, 0.75% VSS    ``make check-ir-top``
 =================================  ======================  =====================================
 
 The block's drop counts from its M7 supply pins, 51 VDD and 50 VSS straps of 0.544 um that run over the whole die at a pitch of 10.668 um, each fed along its whole length in the analysis.

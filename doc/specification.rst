@@ -498,13 +498,13 @@ Physical design
 Floorplan
 ~~~~~~~~~
 
-The first outlines followed from the cell estimates and were set again from the first synthesis (run record "Tile size and the search offsets"). The outlines of the layouts are these.
+The outlines follow from the synthesized cells at the tile's 46% starting utilization (run record "Tile outline at 46%"). The outlines of the layouts are these.
 
 ===========  =============  ====================================================
 Region       Size (um)      Contents
 ===========  =============  ====================================================
-Tile         117.9 x 59.7   15,219 cells after synthesis (build r26b) and four SRAMs
-Die          514.1 x 227.9  two rows of four tiles, the spine and the channels
+Tile         117.9 x 64.5   15,219 cells after synthesis and four SRAMs
+Die          514.1 x 237.6  two rows of four tiles, the spine and the channels
 Spine        514 x 96       lane bus, gearbox feed, the top's logic, decoder
                             interface and output packer
 Channels     10 and 6       10 between tiles and 6 at the die edge, for the
@@ -518,11 +518,10 @@ Gearbox pins sit at the west end of the spine and mapper pins at its east end, a
 The tile uses M1 to M6 and the top adds M7, which is vertical, so the decoder ports on the north edge reach the spine over the north row on M7, and the south-edge signals come up the channels.
 
 The tile outline comes from its area at 46% utilization.
-The plan's 22,000 cells would have taken about 2,500 um2 and the four SRAMs (8.36 x 33.6 um each) 1,124 um2, for an outline of 118 x 68 um.
-The first synthesis gave 13,286 cells in 1,946 um2 (``make synth-tile``), so the core is (1,946 + 1,124) / 0.46 = 6,674 um2.
-The width of 117.9 um is kept for the 1,300-pin edge, which gives a core of 115.8 x 57.5 um and a die of 117.9 x 59.7 um.
-The outline is held from then on by the die area goal of the tile's limits (7,038 um2). With the mended lane locks of build r26b the tile's cells take 2,199 um2 besides the SRAMs, and the starting utilization reads 49.9%, above the 46% target.
-The die is four tiles and three channels wide (4 x 117.9 + 3 x 10 + 2 x 6, rounded to 514.1 um) and two tiles and the spine high (2 x 59.7 + 96 + 2 x 6, rounded to 227.9 um).
+The synthesized tile has 15,219 cells, which take 2,200 um2 in the floorplan once their flops are scan flops, and the four SRAMs (8.36 x 33.6 um each) take 1,124 um2, so the core is (2,200 + 1,124) / 0.46 = 7,226 um2.
+The width of 117.9 um is kept for the 1,300-pin edge, which gives a core of 115.8 um by 231 rows of 0.27 um (62.4 um) and a die of 117.9 x 64.5 um, with 2.16 um above the core at the pin edge.
+The floorplan then starts at 46.0% (``make check-targets LEVEL=txc_tile`` on build r30).
+The die is four tiles and three channels wide (4 x 117.9 + 3 x 10 + 2 x 6, rounded to 514.1 um) and two tiles and the spine high (2 x 64.5 + 96 + 2 x 6, rounded to 237.6 um).
 
 The spine height comes from the horizontal wires at its busiest cut, west of the second tile column.
 These are the lane bus (864), the gearbox feed for six tiles (6 x 104 = 624) and about 300 advance, configuration and status wires, about 1,800 in all.
@@ -543,7 +542,7 @@ The mix covers every gate of the second revision (NAND2, NOR2, AOI22, AND4 and A
 Every input of a cluster is tied to its own TIELO and every output is left open.
 The cells are inserted after global placement, next to an anchor that the script finds by query, and are legalized with the rest of the design and kept from every later repair.
 
-The spares come to about 1% of each level's placed cells: 191 of 20,518 (0.93%) in the tile and 473 gates and two flops of 46,408 (1.02%) at the top in build r26b.
+The spares come to about 1% of each level's placed cells: 191 of 20,656 (0.92%) in the tile and 473 gates and two flops of 48,805 (0.97%) at the top in build r30.
 
 ======  ========================================================  =========  =====
 Level   Clusters                                                  Cells      Share
@@ -687,6 +686,7 @@ Timing closure
 
 Both levels are closed on the final wires as sign-off extracts and times them: OpenROAD's extraction of the routed DEF with the kit's via resistance, one corner a session, the specification's constraints and 5% derates.
 The closing check asks at least 10 ps of setup and 5 ps of hold at every endpoint and corner, and the repair after routing aims 2 ps beyond both (12 ps and 7 ps) for the reroute that follows it.
+After the setup repair of the slow corner, a path from or to a port that is still below the repair's margin takes a stronger buffer or inverter of the same family where that brings it to the margin (``flow/common/port_drivers.tcl``): the decoder ports on the north edge are reached over a whole tile row, and the repair alone left them short in the first layout of the 46% outline (run record "Tile outline at 46%").
 The closing check and sign-off agreed within 0.7 ps on the worst setup and hold of each level in the scratch builds of release 1.2's first build; in the release build the top's closing check gave 13.9 ps of setup and 6.5 ps of hold and sign-off 14.9 and 6.5 ps.
 
 The decoder inputs bind both margins at the top.

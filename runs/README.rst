@@ -534,6 +534,54 @@ Each run is made by the make target named in its row, and a figure in parenthese
      - 62,812
      - 54%
 
+   * - r30
+     - tile
+     - ``signoff`` (empty folder, clean clone of 4411759; outline 117.936 x 64.530 um, run record "Tile outline at 46%")
+     - route, closing round 1
+     - 15.5
+     -
+     - 7.1
+     -
+     - 0
+     -
+     -
+
+   * - r30
+     - top
+     - ``signoff`` (same folder, 4411759; outline 514.08 x 237.60 um; closing check stopped at slow setup +2.3 ps)
+     - route, closing round 4
+     - 2.3
+     -
+     - 5.7
+     -
+     - 0
+     -
+     -
+
+   * - r30
+     - tile
+     - ``signoff`` (same folder, clean clone of 2802246; route stage made again, same closing)
+     - final, both revisions
+     - 15.5
+     - 0
+     - 7.1
+     -
+     - 0
+     - 4,044
+     - 56%
+
+   * - r30
+     - top
+     - ``signoff`` (same folder, 2802246, with the routed repair's port step)
+     - final, both revisions
+     - 11.4
+     - 0
+     - 5.5
+     -
+     - 0
+     - 67,774
+     - 56%
+
 Buffers, inverters and hold cells by stage
 ------------------------------------------
 
